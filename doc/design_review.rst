@@ -1,0 +1,197 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began. Each
+row is a failing case that the review showed, with its severity, the fix taken
+into the specification, and the test or run that covers it. Runs named
+``test=...`` are runs of the top-level testbench, ``histogram unit bench`` is
+the unit testbench of the histogram engine, and flow and sign-off runs are
+recorded in ``runs/``.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Histogram read path: after a swap the half cycle after the falling-edge
+       read needed a four-way select, the valid mask and forwarding, plus the
+       wire from an end macro, about +0.15 to -0.3 ns at ss.
+     - serious
+     - A capture register beside each macro's read edge. Select, mask,
+       forwarding and increment move to the full cycle 3.
+     - Placed and routed timing of the read-capture and cycle-3 paths at ss
+       (``runs/``).
+   * - 2
+     - Reading both tables takes about 205 us, longer than a 25.6 us sector,
+       so a swap during the read returns another sector's counts unseen.
+     - serious
+     - ``CTRL.HOLD`` keeps the completed buffer, ``COMPLETED_SECTOR``,
+       ``COMPLETIONS`` and ``DROPPED`` show swaps and losses, reads before
+       the last write wait.
+     - ``test=hold``: both tables read under hold across sectors, and a read
+       racing a swap.
+   * - 3
+     - The last sector of a burst never ends, so it gets no verdict and its
+       buffer never completes.
+     - serious
+     - A fall of ``rec_valid`` is a boundary event that ends the sector and
+       releases the held edge.
+     - ``test=burst``: last sector of a burst is bad, ``pause_req`` within
+       the bound.
+   * - 4
+     - With a long delay, ``pause_sector`` named a later sector.
+     - serious
+     - The boundary FIFO carries the sector number and bit position, and the
+       event carries the sector number with the last flag.
+     - ``test=longdelay``: largest delay with minimum sectors, every
+       ``pause_sector`` checked.
+   * - 5
+     - Syncs too close together swap buffers back early, and ``rec_valid``
+       churn overflows the boundary FIFO.
+     - serious
+     - Boundary events at least 2,048 cycles apart, early ones dropped with
+       ``ERROR.RULE``, FIFO of 8 entries sized from the rule.
+     - ``test=rules``: early sync and ``rec_valid`` churn.
+   * - 6
+     - A blank sector never locks and is accepted, and a lock lost and
+       regained mid-sector swaps twice.
+     - serious
+     - Evaluated-sector rule with ``CTRL.POLICY`` (reset on), lock kept for
+       the session.
+     - ``test=blank``: blank sector and a disturbance mid-sector.
+   * - 7
+     - Single-domain resets broke the APB bridge (a stale request performed,
+       a stale acknowledge, a hang after ``presetn``).
+     - serious
+     - Each half sees the other's reset through a synchronizer, requests only
+       while the acknowledge is low, acts only on a request seen low since
+       its reset, outcomes stated in the interface document.
+     - ``test=reset_ch`` and ``test=reset_p``.
+   * - 8
+     - Scan capture was timed in no mode.
+     - serious
+     - Mode ``shift`` holds ``scan_mode`` high and leaves ``scan_en`` free.
+     - ``signoff`` timing in ``shift`` at both corners.
+   * - 9
+     - Add-compare-select loop with two carry chains in series, about 9.6 ns
+       against 10.2 ns.
+     - serious
+     - Branch-metric differences registered ahead, compare by the sign of
+       ``PM_i - PM_j + (BM_i - BM_j)``, 10-bit modular path metrics.
+     - Loop timed at synthesis and placement at ss (``runs/``).
+   * - 10
+     - Counter write stated half a cycle early.
+     - minor
+     - Write at the falling edge in cycle 4, completion from cycle 5.
+     - Assertion in the histogram RTL on every write.
+   * - 11
+     - Back-to-back hits on one table cannot come from the ports, so
+       one-back forwarding is never exercised at the top.
+     - minor
+     - Stated in the plan.
+     - Histogram unit bench with same-counter events in every cycle.
+   * - 12
+     - A boundary inside a bit pair put an edge in the wrong sector, and the
+       last edge was classed on a run cut at the boundary.
+     - minor
+     - The aligner carries the boundary's bit position, an edge keeps its own
+       sector's tag and is released past the boundary.
+     - ``test=odd``: odd delay and offset against the model's classes.
+   * - 13
+     - Budgets: 10.0 ns of logic, not 10.5; the row width binds; scan adds a
+       point of utilization; a histogram macro can take two accesses a cycle.
+     - minor
+     - 10.0 ns budget, floorplan script fails below 40 um end gaps, outline
+       from the area after scan, 10 mW per histogram macro.
+     - Floorplan check in CI, ``signoff`` ir.
+   * - 14
+     - IR drop fed at every met5 strap proves nothing for an inner block.
+     - minor
+     - Feed points at the met5 strap ends on the east and west edges.
+     - ``signoff`` ir with those sources.
+   * - 15
+     - Test clock mux skew puts the ``pclk`` flip-flops 1 to 1.5 ns late in
+       shift.
+     - minor
+     - ``pclk`` flip-flops mid-chain behind a lockup latch, hold repair on
+       shift paths.
+     - Scan shift simulation through every chain on the routed netlist.
+   * - 16
+     - Limits left open: delay aliasing, FIFO stall on a delay change,
+       counter wrap, random valid bits, early ``rec_sync``, unmapped
+       addresses.
+     - minor
+     - 15-bit positions and a legal delay range, flush on a delay change,
+       saturating counters, valid bits cleared by reset, first sync at cycle
+       2, ``apb_pslverr`` for unmapped addresses and table writes.
+     - ``test=longdelay``, ``test=shortdelay``, ``test=reset_ch``,
+       ``test=errors`` and the four-state reset simulation.
+
+Second review of the plan
+-------------------------
+
+These cases were found by reading the plan. Each held for the plan and was
+settled in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - The first sector of every session is unevaluated because the aligner
+       locks only during it, so a rewrite loops for ever.
+     - serious
+     - The kept offset stays valid across sessions and each session starts
+       locked to it. Acquisition confirms it, and only a changed offset
+       leaves the first sector unevaluated.
+     - ``test=session``: a second session after a pause is evaluated from its
+       first sector.
+   * - 18
+     - A last edge released at 9T before the boundary loses its last flag,
+       so the sector gets no verdict.
+     - serious
+     - An edge whose run reached 9T is held until its successor or the
+       sector end, then released with the right flag.
+     - ``test=session``: run continuing 20 bits across the boundary.
+   * - 19
+     - The sector tag alternates every sector while buffers swap only after
+       evaluated sectors, so counts land in the completed buffer.
+     - serious
+     - Score tag alternates per sector; the buffer index is kept by the
+       histogram engine and changes only at a swap; an unswapped sector's
+       buffer is cleared before the next sector's first update.
+     - ``test=session`` with an enable drop, histogram unit bench.
+   * - 20
+     - Each reset asynchronously cleared bridge logic in the other, running
+       domain, which can corrupt a configuration write.
+     - serious
+     - The other domain's reset passes a two-flip-flop synchronizer and acts
+       only as a synchronous clear.
+     - ``test=reset_ch``, ``test=reset_p``, ``signoff`` crossings.
+   * - 21
+     - A fall of ``rec_valid`` one bit after an edge releases two events in
+       one cycle, one with a 1T run.
+     - minor
+     - The second release leaves one cycle later, and a clipped 1T run is
+       classed as 2T.
+     - ``test=odd``: fall one bit after an edge at an odd offset.
+   * - 22
+     - Forwarding restores a count from an earlier sector after the valid
+       bits were cleared.
+     - serious
+     - Forwarding registers shift every cycle with a valid flag and are
+       invalidated by a clear of their buffer.
+     - Histogram unit bench, ``test=session``.
