@@ -19,24 +19,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_ch", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "pclk", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "clk_ch",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "pclk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "rst_ch_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_ch_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "wqm_tb",
-    "files": ["tb/wqm_tb.sv"],
+    "files": [
+      "tb/wqm_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=hits_hold",
+      "+test=reset_ch",
+      "+test=reset_p",
+      "+test=delay_max",
+      "+test=delay_min",
+      "+test=rules",
+      "+test=blank",
+      "+test=odd",
+      "+test=flush",
+      "+test=regs"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/wqm_model.py",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_1kbyte_1rw1r_8x1024_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_1kbyte_1rw1r_8x1024_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/wqm_func.sdc"]},
-  "goal": {"figure": "bench_channel_mbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["IHS 3: Test of Digital Systems (R. Ubar, A. Jutman, H-D. Wuttke)"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/wqm_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_channel_mbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "IHS 3: Test of Digital Systems (R. Ubar, A. Jutman, H-D. Wuttke)"
+    ]
+  }
 }

@@ -36,22 +36,22 @@ Review of the plan
      - ``CTRL.HOLD`` keeps the completed buffer, ``COMPLETED_SECTOR``,
        ``COMPLETIONS`` and ``DROPPED`` show swaps and losses, reads before
        the last write wait.
-     - ``test=hold``: both tables read under hold across sectors, and a read
-       racing a swap.
+     - ``test=hits_hold``: both tables read under hold across sectors, and
+       reads racing a swap.
    * - 3
      - The last sector of a burst never ends, so it gets no verdict and its
        buffer never completes.
      - serious
      - A fall of ``rec_valid`` is a boundary event that ends the sector and
        releases the held edge.
-     - ``test=burst``: last sector of a burst is bad, ``pause_req`` within
-       the bound.
+     - ``test=workload``: the last sector of the burst is bad, ``pause_req``
+       within the bound after ``rec_valid`` falls.
    * - 4
      - With a long delay, ``pause_sector`` named a later sector.
      - serious
      - The boundary FIFO carries the sector number and bit position, and the
        event carries the sector number with the last flag.
-     - ``test=longdelay``: largest delay with minimum sectors, every
+     - ``test=delay_max``: largest delay with minimum sectors, every
        ``pause_sector`` checked.
    * - 5
      - Syncs too close together swap buffers back early, and ``rec_valid``
@@ -132,8 +132,8 @@ Review of the plan
      - 15-bit positions and a legal delay range, flush on a delay change,
        saturating counters, valid bits cleared by reset, first sync at cycle
        2, ``apb_pslverr`` for unmapped addresses and table writes.
-     - ``test=longdelay``, ``test=shortdelay``, ``test=reset_ch``,
-       ``test=errors`` and the four-state reset simulation.
+     - ``test=delay_max``, ``test=delay_min``, ``test=reset_ch``,
+       ``test=regs`` and the four-state reset simulation.
 
 Second review of the plan
 -------------------------
@@ -157,7 +157,7 @@ settled in the specification.
      - The kept offset stays valid across sessions and each session starts
        locked to it. Acquisition confirms it, and only a changed offset
        leaves the first sector unevaluated.
-     - ``test=session``: a second session after a pause is evaluated from its
+     - ``test=odd``: a second session after a pause is evaluated from its
        first sector.
    * - 18
      - A last edge released at 9T before the boundary loses its last flag,
@@ -165,7 +165,7 @@ settled in the specification.
      - serious
      - An edge whose run reached 9T is held until its successor or the
        sector end, then released with the right flag.
-     - ``test=session``: run continuing 20 bits across the boundary.
+     - ``test=blank``: run continuing 20 bits across the boundary.
    * - 19
      - The sector tag alternates every sector while buffers swap only after
        evaluated sectors, so counts land in the completed buffer.
@@ -173,7 +173,7 @@ settled in the specification.
      - Score tag alternates per sector; the buffer index is kept by the
        histogram engine and changes only at a swap; an unswapped sector's
        buffer is cleared before the next sector's first update.
-     - ``test=session`` with an enable drop, histogram unit bench.
+     - ``test=delay_min`` with an enable drop, histogram unit bench.
    * - 20
      - Each reset asynchronously cleared bridge logic in the other, running
        domain, which can corrupt a configuration write.
@@ -187,11 +187,12 @@ settled in the specification.
      - minor
      - The second release leaves one cycle later, and a clipped 1T run is
        classed as 2T.
-     - ``test=odd``: fall one bit after an edge at an odd offset.
+     - ``test=delay_min`` and ``test=rules``: fall one bit after an edge at
+       an odd offset.
    * - 22
      - Forwarding restores a count from an earlier sector after the valid
        bits were cleared.
      - serious
      - Forwarding registers shift every cycle with a valid flag and are
        invalidated by a clear of their buffer.
-     - Histogram unit bench, ``test=session``.
+     - Histogram unit bench, ``test=blank``.

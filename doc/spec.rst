@@ -305,7 +305,9 @@ The margin unit works on the aligned stream bit by bit, two bits per cycle.
 a session, where bits *m* - 1 and *m* + 1 are also in the session,
 ``f[m] = f[m-1]`` if ``ra[m] != f[m-1]`` and ``ra[m+1] != ra[m]``, else
 ``f[m] = ra[m]``. Each replacement sets ``ERROR.RUN`` and marks the sector
-not evaluated. Outside a session ``f[m] = ra[m]``. All later steps use *f*.
+not evaluated. An offset change inside a session (a new lock, or the offset
+dropping to 0 when ``CTRL.ENABLE`` falls) can also leave a 1T run in the
+aligned stream and set ``ERROR.RUN``, since the stream jumps there. Outside a session ``f[m] = ra[m]``. All later steps use *f*.
 
 **Edges.** Bit *e* is an edge if *e* - 1 and *e* are in the session and
 ``f[e] != f[e-1]``. A leading edge has ``f[e] = 1``, a trailing edge

@@ -1,0 +1,206 @@
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parent))
+sys.path.insert(0, str(HERE))
+
+import gen_cases  # noqa: E402
+from gen_cases import Plan, run_model, sector_lengths  # noqa: E402
+from model import channel  # noqa: E402
+from model.wqm_model import ADDR, CTRL_ENABLE, CTRL_HOLD, CTRL_POLICY, TRELLIS, Model, Trellis, Viterbi  # noqa: E402
+
+
+def session_plan(name="probe", delay=200, offset=5, phase=0, sigma=channel.SIGMA, sectors=3, seed=3,
+                 kinds=None, cycles=None):
+    total = cycles or 400 + sectors * 2100 + delay // 2 + 600
+    plan = Plan(name, total, delay=delay, offset=offset, phase=phase, seed=seed, sigma=sigma)
+    numbers = [0x100 + k for k in range(sectors)]
+    found = plan.session(200, sector_lengths(plan.rng, sectors), numbers, kinds)
+    return plan, found
+
+
+def test_trellis_has_six_states_and_pr1221_levels():
+    assert sorted(TRELLIS.branches) == [0, 1, 3, 4, 6, 7]
+    for ns, branches in TRELLIS.branches.items():
+        assert 1 <= len(branches) <= 4
+        for ps, level, pair in branches:
+            assert level in (-48, -32, -16, 0, 16, 32, 48)
+            assert ps in Trellis.STATES
+            assert ns & 1 == ps >> 2 & 1
+
+
+def test_noise_free_detection_is_error_free():
+    plan, _ = session_plan(sigma=0.0)
+    res, _, _ = run_model(plan)
+    assert res.reg_value("MISMATCHES", plan.cycles) == 0
+    evaluated = [e for e in res.events if e.edge and e.evaluated]
+    assert evaluated
+    assert all(e.bin != 0 for e in evaluated)
+
+
+def test_default_channel_is_nearly_error_free_and_margins_spread():
+    plan, _ = session_plan(sectors=4)
+    res, _, _ = run_model(plan)
+    edges = [e for e in res.events if e.edge and e.evaluated]
+    bins = np.bincount([e.bin for e in edges], minlength=8)
+    assert bins[0] <= len(edges) // 500
+    assert np.count_nonzero(bins[1:] > len(edges) // 50) >= 5
+
+
+@pytest.mark.parametrize("delay,offset,phase", [(64, 0, 0), (64, 13, 1), (1001, 11, 0), (300, 31, 1),
+                                                (16256, 17, 0)])
+def test_lock_found_at_the_planted_offset(delay, offset, phase):
+    plan, _ = session_plan(delay=delay, offset=offset, phase=phase, sectors=2)
+    res, _, _ = run_model(plan)
+    acq = res.acquisitions[0]
+    assert acq["kind"] == "new"
+    assert acq["offset"] == offset
+    assert acq["minimum"] == 0
+    status = res.reg_value("STATUS", plan.cycles)
+    assert status & 0x7F == 0x3 | offset << 2
+
+
+def test_second_session_confirms_the_kept_offset():
+    plan = Plan("confirm", 14000, delay=400, offset=9, seed=4)
+    first = plan.session(200, [2060, 2060], [1, 2])
+    plan.session(first[-1]["start"] + 2060 + 2100, [2060, 2060], [3, 4])
+    res, _, _ = run_model(plan)
+    assert [a["kind"] for a in res.acquisitions] == ["new", "confirm"]
+    evaluated = {s.number: s.evaluated for s in res.sectors}
+    assert evaluated == {1: False, 2: True, 3: True, 4: True}
+
+
+def test_pause_and_counter_latencies_within_bounds():
+    plan, _ = session_plan(sectors=3)
+    plan.cfg = [(a, 0 if a == ADDR["THRESHOLD"] else d) for a, d in plan.cfg]
+    res, _, _ = run_model(plan)
+    assert len(res.pauses) == 3
+    for pause in res.pauses:
+        assert pause.cycle - pause.event_cycle == 4
+        assert pause.cycle - pause.event_cycle <= 8
+    completions = res.regs["COMPLETIONS"][1:]
+    lasts = sorted(e.cycle for e in res.events if e.last and e.evaluated)
+    assert [c for c, _ in completions] == [t + 5 for t in lasts]
+
+
+def test_release_cycle_follows_the_bit_and_defers_at_a_fall():
+    plan, found = session_plan(delay=64, offset=13, phase=1, sectors=2)
+    end = found[-1]["start"] + found[-1]["length"]
+    plan.set_bits(2 * end - 6, np.array([0, 0, 0, 1, 1, 0], dtype=np.uint8))
+    res, _, _ = run_model(plan)
+    deferred = 0
+    for e in res.events:
+        base = e.bit // 2 + 6
+        assert e.cycle in (base, base + 1)
+        deferred += e.cycle == base + 1
+    assert deferred == 1
+    last = [e for e in res.events if e.last][-1]
+    assert last.cycle == last.bit // 2 + 7
+    assert last.edge_bit == last.bit - 1
+
+
+def test_back_to_back_hits_count_every_edge():
+    plan, _ = session_plan(sigma=0.0, sectors=3, kinds=["random", "random", "2t"])
+    res, _, _ = run_model(plan)
+    sector = [s for s in res.sectors if s.number == 0x102][0]
+    table = res.table_at(sector.last_event_cycle + 1)
+    edges = [e for e in res.events if e.sector == 0x102 and e.edge]
+    for t in (0, 1):
+        assert sum(table[t].values()) == sum(1 for e in edges if e.table == t)
+    assert max(table[0].values()) > 1000
+    assert max(table[0], key=table[0].get) >> 3 == 0
+
+
+def test_one_bit_run_is_filtered_and_flagged():
+    plan, found = session_plan(sectors=3)
+    plan.inject_short_run(2 * found[2]["start"] + 500)
+    res, _, _ = run_model(plan)
+    sector = [s for s in res.sectors if s.number == 0x102][0]
+    assert sector.replaced and not sector.evaluated
+    assert res.reg_value("ERROR", plan.cycles) == 2
+
+
+def test_boundary_spacing_of_2048_cycles():
+    plan = Plan("spacing", 9000, delay=100, offset=3, seed=5)
+    plan.session(200, [2048, 2047, 2060], [1, 2, 3])
+    res, _, _ = run_model(plan)
+    assert [(b["cycle"], b["kind"]) for b in res.boundaries] == [(200, "sync"), (2248, "sync"), (6355, "fall")]
+    assert res.reg_value("ERROR", plan.cycles) & 1
+    sectors = {s.number: s for s in res.sectors}
+    assert sorted(sectors) == [1, 2]
+    assert sectors[2].broken and not sectors[2].evaluated
+
+
+def test_offset_change_can_cut_a_run_to_one_bit():
+    # the aligned stream jumps by the new offset inside the session, which the run filter sees as a 1T run
+    plan = Plan("spacing", 9000, delay=100, offset=3, seed=5)
+    plan.session(200, [2060, 2060], [1, 2])
+    res, _, _ = run_model(plan)
+    switch = res.acquisitions[0]["pair"]
+    assert [c for _, c in res.run_errors] == [switch + 3]
+    assert res.reg_value("ERROR", plan.cycles) == 2
+
+
+def test_hold_keeps_the_completed_buffer_and_counts_drops():
+    plan, found = session_plan(sectors=4)
+    res, _, _ = run_model(plan)
+    done = [s for s in res.sectors if s.number == 0x101][0].last_event_cycle + 5
+    plan.write(done + 50, ADDR["CTRL"], plan.ctrl | CTRL_HOLD)
+    res, _, _ = run_model(plan)
+    later = [s for s in res.sectors if s.number == 0x103][0].last_event_cycle + 10
+    assert res.table_at(done) == res.table_at(later)
+    assert res.reg_value("DROPPED", later) == 2
+    assert res.reg_value("COMPLETED_SECTOR", later) == 0x101
+
+
+def test_unevaluated_sector_pauses_only_under_policy():
+    plan, found = session_plan(sectors=2)
+    plan.ctrl = CTRL_ENABLE
+    res, _, _ = run_model(plan)
+    assert res.pauses == []
+    assert res.reg_value("UNEVALUATED", plan.cycles) == 1
+    plan.ctrl = CTRL_ENABLE | CTRL_POLICY
+    res, _, _ = run_model(plan)
+    assert [p.sector for p in res.pauses] == [0x100]
+
+
+def test_detector_state_before_the_stimulus_does_not_depend_on_enable_time():
+    plan, _ = session_plan(sectors=1)
+    states = []
+    for enable in (-2000, -900, -250):
+        order, _ = gen_cases.windows(plan)
+        writes = gen_cases.model_writes(order, "early")
+        writes = [w if w[1] != ADDR["CTRL"] else (enable, w[1], w[2]) for w in writes]
+        res = Model(gen_cases.stimulus(plan), writes).run()
+        (pm, surv), g_hist, x_pipe, out_pipe = res.steady_state
+        relative = tuple((p - pm[0]) % 1024 for p in pm)
+        states.append((relative, surv, g_hist, x_pipe, out_pipe))
+    assert states[0] == states[1] == states[2]
+
+
+def test_equalizer_meets_the_target_without_noise():
+    rng = np.random.default_rng(9)
+    bits = channel.random_runs(rng, 4000)
+    ch = channel.Channel(delay_bits=0, phase=1, sigma=0.0)
+    adc0, adc1 = ch.samples(bits, 2000)
+    coef = channel.design_equalizer()
+    g = [max(-128, min(127, ((int(u) - channel.DC) * channel.GAIN + 32) >> 6)) for u in adc1]
+    worst = 0
+    for s in range(20, 1990):
+        acc = sum(coef[i] * g[s - i] for i in range(len(coef)))
+        x = max(-128, min(127, (acc + 32) >> 6))
+        k = 2 * s + 1 - 8
+        y = int(bits[k]) + 2 * int(bits[k - 1]) + 2 * int(bits[k - 2]) + int(bits[k - 3])
+        worst = max(worst, abs(x - (16 * y - 48)))
+    assert worst <= 4
+
+
+def test_viterbi_tie_goes_to_the_lower_state():
+    vit = Viterbi()
+    pair = vit.step(-48)
+    assert pair == 0
+    assert vit.pm[0] == 0
