@@ -1,0 +1,157 @@
+ROOT := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+# flow settings that every run repeats
+NUM_CORES := 8
+EQ_TAPS ?= 9
+FLOW_VARIANT ?= base
+FLOORPLAN_ARGS ?=
+
+BUILD := $(ROOT)/build/flow
+STAMPS := $(BUILD)/stamps/$(FLOW_VARIANT)
+RESULTS := $(BUILD)/results/sky130hd/wqm/$(FLOW_VARIANT)
+REPORTS := $(BUILD)/reports/sky130hd/wqm/$(FLOW_VARIANT)
+PLAN := $(BUILD)/floorplan/$(FLOW_VARIANT)
+MACROS := $(BUILD)/macros
+
+KIT_SRAMS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+WITHDRAWN := sky130_sram_2kbyte_1rw1r_32x512_8
+CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+	WORK_HOME=$(BUILD) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) EQ_TAPS=$(EQ_TAPS)
+
+.PHONY: release synth synth-units floorplan global-place place check-withdrawn check-placed timing-place picture \
+	clean-flow FORCE
+FORCE:
+
+# Each stage runs when the content of its inputs changes, not their dates. Its .inputs file
+# holds a hash of those files and settings, and is rewritten only when the hash differs.
+define hash_inputs
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(sort $(1)); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+FLOW_CONFIG := $(ROOT)/flow/config.mk $(addprefix $(ROOT)/constraints/,wqm_flow.sdc wqm_func.sdc)
+
+# memory release
+release: $(BUILD)/stamps/release.done
+
+$(BUILD)/stamps/release.inputs: FORCE
+	$(call hash_inputs,$(wildcard $(KIT_SRAMS)/*/*.lef $(KIT_SRAMS)/*/*.lib $(KIT_SRAMS)/*/*.gds $(KIT_SRAMS)/*/*.v) \
+		$(ROOT)/scripts/release_memories.py,$(WITHDRAWN))
+
+$(BUILD)/stamps/release.done: $(BUILD)/stamps/release.inputs
+	$(PYTHON) $(ROOT)/scripts/release_memories.py --kit $(KIT_SRAMS) --withdraw $(WITHDRAWN) --out $(MACROS)
+	touch $@
+
+# synthesis
+synth: $(STAMPS)/synth.done
+
+$(STAMPS)/synth.inputs: $(BUILD)/stamps/release.done FORCE
+	$(call hash_inputs,$(wildcard $(ROOT)/rtl/*.sv) $(ROOT)/flow/synth.tcl $(FLOW_CONFIG) \
+		$(wildcard $(MACROS)/lib/*.lib),EQ_TAPS=$(EQ_TAPS))
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.inputs
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(PYTHON) $(ROOT)/scripts/check_withdrawn.py $(RESULTS)/1_2_yosys.v
+	touch $@
+
+check-withdrawn: synth
+	$(PYTHON) $(ROOT)/scripts/check_withdrawn.py $(RESULTS)/1_2_yosys.v
+
+# cell count per unit, from a run that keeps every module
+synth-units: release
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(BUILD) \
+		FLOW_VARIANT=units NUM_CORES=$(NUM_CORES) EQ_TAPS=$(EQ_TAPS) SYNTH_HIERARCHICAL=1 \
+		do-yosys-canonicalize do-yosys
+	@awk '/^=== design hierarchy/ { unit = "" } \
+		/^=== / && !/design hierarchy/ { path = $$2; sub(/^[^$$]*\$$/, "", path); n = split(path, part, "."); \
+			unit = n >= 2 ? part[2] : "top" } \
+		unit != "" && /^ +[0-9]+ +[0-9.E+]+ +cells$$/ { cells[unit] += $$1; total += $$1 } \
+		END { for (unit in cells) printf "%-14s %7d\n", unit, cells[unit]; printf "%-14s %7d\n", "all", total }' \
+		$(BUILD)/reports/sky130hd/wqm/units/synth_stat.txt | sort
+
+# floorplan, macros, taps and power grid
+floorplan: $(STAMPS)/floorplan.done
+
+$(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done FORCE
+	$(call hash_inputs,$(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ROOT)/scripts/floorplan.py \
+		$(addprefix $(ROOT)/flow/,scan_replace.tcl macro_place.tcl tapcell.tcl pdn.tcl) $(FLOW_CONFIG),$(FLOORPLAN_ARGS))
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
+	$(PYTHON) $(ROOT)/scripts/floorplan.py --netlist $(RESULTS)/1_2_yosys.v --cell-lef $(CELL_LEF) \
+		--macro-lef $(wildcard $(MACROS)/lef/*.lef) --out $(PLAN) $(FLOORPLAN_ARGS)
+	$(ORFS) do-floorplan
+	touch $@
+
+# global placement, pin placement and scan stitching
+global-place: $(STAMPS)/global_place.done
+
+$(STAMPS)/global_place.inputs: $(STAMPS)/floorplan.done FORCE
+	$(call hash_inputs,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc \
+		$(addprefix $(ROOT)/flow/,pins.tcl scan_stitch.tcl) $(FLOW_CONFIG),)
+
+$(STAMPS)/global_place.done: $(STAMPS)/global_place.inputs
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+# repair and detailed placement
+place: $(STAMPS)/place.done
+
+$(STAMPS)/place.inputs: $(STAMPS)/global_place.done FORCE
+	$(call hash_inputs,$(RESULTS)/3_3_place_gp.odb $(ROOT)/flow/tie_padding.tcl $(FLOW_CONFIG),)
+
+$(STAMPS)/place.done: $(STAMPS)/place.inputs
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# checks and pictures of the placed design
+check-placed: place
+	openroad -python -exit $(ROOT)/scripts/check_placed.py --odb $(RESULTS)/3_place.odb --plan $(PLAN)/plan.json \
+		--floorplan-odb $(RESULTS)/2_1_floorplan.odb --config $(ROOT)/flow/config.mk
+
+# slow-corner setup and fast-corner hold of the placed design in mode func
+timing-place: place
+	WQM_REPORT_ODB=$(RESULTS)/3_place.odb WQM_REPORT_SDC=$(ROOT)/constraints/wqm_func.sdc \
+		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_place_timing
+
+picture: place
+	WQM_PICTURE_ODB=$(RESULTS)/3_place.odb WQM_PICTURE_PNG=$(BUILD)/wqm_placed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/picture.tcl
+
+clean-flow:
+	rm -rf $(STAMPS) $(RESULTS) $(REPORTS) $(PLAN) $(BUILD)/logs/sky130hd/wqm/$(FLOW_VARIANT) \
+		$(BUILD)/objects/sky130hd/wqm/$(FLOW_VARIANT)
+
+# simulation and the checks of a landing
+.PHONY: bench cases model-test histogram-bench function ci
+
+RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")
+BENCH_RUNS := workload hits_hold reset_ch reset_p delay_max delay_min rules blank odd flush regs
+
+bench:
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(NUM_CORES) --Mdir $(ROOT)/build/bench/obj \
+		--top-module wqm_tb $(addprefix $(ROOT)/,$(RTL_FILES)) $(wildcard $(ROOT)/tb/models/*.v) $(ROOT)/tb/wqm_tb.sv \
+		> $(ROOT)/build/bench/build.log
+	cd $(ROOT) && for run in $(BENCH_RUNS); do \
+		build/bench/obj/Vwqm_tb +test=$$run +period_ns=12.5 > build/bench/$$run.log 2>&1; \
+		tail -n 8 build/bench/$$run.log | grep -q '^BENCH PASS' && echo "PASS $$run" || { echo "FAIL $$run"; exit 1; }; \
+	done
+
+cases:
+	$(PYTHON) $(ROOT)/tests/gen_cases.py
+
+model-test:
+	$(PYTHON) -m pytest -q $(ROOT)/tests/test_model.py
+
+histogram-bench:
+	bash $(ROOT)/tests/run_histogram_tb.sh
+
+function:
+	signoff run $(ROOT)/signoff/wqm.toml --only lock,design,bench,mutants --out $(ROOT)/build/signoff/function
+
+ci:
+	bash $(ROOT)/scripts/ci.sh

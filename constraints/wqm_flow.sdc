@@ -1,0 +1,13 @@
+source $::env(WQM_CONSTRAINTS)/wqm_func.sdc
+
+# The flow leaves scan_en free and times the scan inputs on clk_ch, at the share of the period
+# that mode shift gives them, so that repair also sees the shift paths and their hold.
+unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -from [get_ports scan_in*]
+unset_path_exceptions -hold -from [get_ports scan_in*]
+set_input_delay {*}$clk_ch_edge -max 5.0 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$clk_ch_edge -min 0.0 [get_ports {scan_en scan_in*}]
+
+# In shift the pclk registers run on clk_ch, where mode shift times their scan enable. Timed
+# here, scan_en would reach them as a crossing from clk_ch that never occurs in operation.
+set_false_path -from [get_ports scan_en] -to [get_clocks pclk]

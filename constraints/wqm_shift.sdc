@@ -1,0 +1,45 @@
+# clocks
+# The test clock mux puts the pclk logic on clk_ch, so clk_ch is the only clock of this mode.
+create_clock -name clk_ch -period 50.0 [get_ports clk_ch]
+set_clock_uncertainty -setup 0.375 [get_clocks clk_ch]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_ch]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# scan mode: the test clock mux passes clk_ch and the reset ports reach the flip-flops directly
+set_case_analysis 1 [get_ports scan_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAMs have a typical view only, which the slow and fast corners also use, so they take 10%
+set sram_cells [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_1kbyte_1rw1r_8x1024_8}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# The SRAM views limit addr0, addr1 and wmask0 to a 0.04 ns slew, which stops repair at the
+# slow corner, so the run-time views drop it. OpenSTA takes no limit on a pin, so this
+# design-wide limit is the one that holds the SRAM inputs.
+set_max_transition 0.75 [current_design]
+
+# port budgets from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set clk_ch_edge [at_mean_arrival clk_ch]
+
+# The tester drives every input and strobes every output on the clk_ch grid, scan_en and
+# the resets included, so shift and capture are both timed.
+set inputs [get_ports -filter "direction == input" {adc_* rec_* apb_* scan_en scan_in* rst_ch_n presetn}]
+set_input_delay {*}$clk_ch_edge -max 20.0 $inputs
+set_input_delay {*}$clk_ch_edge -min 0.0 $inputs
+set outputs [all_outputs]
+set_output_delay {*}$clk_ch_edge -max 20.0 $outputs
+set_output_delay {*}$clk_ch_edge -min 0.0 $outputs
