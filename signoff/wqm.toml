@@ -1,4 +1,4 @@
-include = "signoff/wqm.limits.toml"
+include = ["signoff/wqm.limits.toml", "signoff/wqm_function.toml"]
 design = "design.json"
 
 [files]
