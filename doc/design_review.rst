@@ -196,3 +196,40 @@ settled in the specification.
      - Forwarding registers shift every cycle with a valid flag and are
        invalidated by a clear of their buffer.
      - Histogram unit bench, ``test=blank``.
+
+Found during implementation
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 23
+     - The synthesized cells after scan take 0.337 mm2, not the planned
+       0.42 mm2, so the 3:2 core at 48% is 2,663 um wide and 60 um channels
+       leave 24.5 um end gaps, below the 40 um floor.
+     - minor
+     - Channels of 50 um, end gaps of 44.5 um.
+     - Floorplan script and the placed-design check in CI.
+   * - 24
+     - The detector holds while ``CTRL.ENABLE`` is low but the delay line runs
+       on, so after a brief disable the session's later sectors were judged at
+       an offset that no longer fits.
+     - serious
+     - ``CTRL.ENABLE`` low clears the lock and the kept offset; the next
+       session acquires again.
+     - ``test=delay_min``.
+   * - 25
+     - A blank acquisition window (no marks in the recorded or detected
+       stream) gives 32 counts of 0, so the aligner locks at offset 0 or
+       confirms any kept offset without evidence.
+     - minor
+     - None yet. The sectors that follow are judged with bit-error bins if
+       the offset is wrong, which raises ``pause_req``; a minimum number of
+       recorded edges in the window is the proposed fix.
+     - Open; ``test=blank`` shows the present behaviour.

@@ -507,6 +507,67 @@ Derived sizes and margins
      - 12.5 ns less 0.375 ns uncertainty, flip-flop clock-to-output and
        setup, and clock OCV on far paths
 
+Floorplan and clocking
+----------------------
+
+The core is a 3:2 rectangle whose area is the standard-cell area after scan
+replacement plus the macro area, divided by the starting utilization of 48%.
+The floorplan script computes it from the synthesized netlist and the LEF
+sizes, so the outline follows the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - macro area
+     - 1.932 mm2
+     - 8 x 479.78 x 397.5 um plus 2 x 455.3 x 446.46 um
+   * - cell area after scan
+     - 0.337 mm2
+     - synthesis at ``EQ_TAPS`` = 9 with scan flip-flops (run place-01)
+   * - core
+     - 2,663.4 x 1,776.2 um
+     - (0.337 + 1.932) mm2 / 0.48 at 3:2, on the site and row grid
+   * - macro row width
+     - 2,574.4 um
+     - 455.3 + 4 x 479.78 um of macros and four 50 um channels
+   * - end gaps
+     - 44.5 um
+     - (2,663.4 - 2,574.4) / 2; the script fails below 40 um
+
+The macros stand in two rows of five with the logic in the band between
+them. The north row holds, from west to east, the delay line's bits 7:0 and
+the leading-edge table's four macros in orientation R0. The south row holds
+bits 15:8 and the trailing-edge table's macros in MX. Both rows face their
+write ports (``din0``, ``addr0`` on the south edge of an R0 macro) to the band,
+and their read ports and the read capture registers to the outer edges. The
+rows stand 60 um in from the north and south core edges.
+
+The plan's 60 um channels assumed 0.42 mm2 of cells. At 0.337 mm2 the core is
+2,663 um wide, and 60 um channels would leave end gaps of 24.5 um, so the
+channels are 50 um. That still holds about 100 met2 tracks for the read
+data that returns to the band in cycle 3.
+
+Ports are placed by edge: ``clk_ch``, ``rst_ch_n`` and the ADC samples on the
+west edge beside the front end, ``rec_*`` on the north edge over the opening
+west of the table macros, ``pause_*`` on the north edge over the east
+opening, and the APB, ``pclk``, ``presetn`` and scan ports on the south edge.
+
+The power grid has met1 rails, met4 vertical straps at a 27.14 um pitch and
+met5 horizontal straps at 27.2 um, each 1.6 um wide. The macros' met4 rings
+join the met5 straps that cross them. Signals route on met1 to met4. The
+controller's grid feeds the block at the ends of the met5 straps on the east
+and west edges, and those are the feed points for the static IR-drop check,
+so the 3% limit per rail covers the drop across the block. A histogram macro
+is taken at 10 mW and a delay-line macro at 5 mW.
+
+``clk_ch`` enters on the west edge and drives the flip-flops and the twenty
+macro clock pins. ``pclk`` enters on the south edge and reaches the APB half of
+the bridge through the test clock mux, which selects ``clk_ch`` in mode
+``shift``.
+
 Test
 ----
 
