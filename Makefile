@@ -155,3 +155,30 @@ function:
 
 ci:
 	bash $(ROOT)/scripts/ci.sh
+
+# scan shift, four-state reset and layout metric checks
+# Each also runs on its bad input from tests/cases or its --break copy, which must fail.
+.PHONY: scan-sim reset-xcheck check-metrics
+
+CHECK_ODB ?= $(RESULTS)/3_place.odb
+CHECK_SPEF ?=
+SCAN_CHAINS := $(REPORTS)/scan_chains.txt
+CHECKS_WORK ?= $(ROOT)/build/checks
+EXPECT_FAILURE := bash $(ROOT)/tests/scan/expect_failure.sh
+
+scan-sim:
+	$(PYTHON) $(ROOT)/scripts/scan_shift_sim.py --odb $(CHECK_ODB) --chains $(SCAN_CHAINS) --work $(CHECKS_WORK)/scan_sim
+	$(EXPECT_FAILURE) 'FAIL chain 0:' $(PYTHON) $(ROOT)/scripts/scan_shift_sim.py --odb $(CHECK_ODB) \
+		--chains $(SCAN_CHAINS) --work $(CHECKS_WORK)/scan_sim_break --break
+
+reset-xcheck:
+	$(PYTHON) $(ROOT)/scripts/reset_xcheck.py --work $(CHECKS_WORK)/reset_xcheck
+	$(EXPECT_FAILURE) 'FAIL pause_sector:' $(PYTHON) $(ROOT)/scripts/reset_xcheck.py \
+		--work $(CHECKS_WORK)/reset_xcheck_break --break
+
+check-metrics:
+	openroad -python -exit $(ROOT)/scripts/check_metrics.py --odb $(CHECK_ODB) --chains $(SCAN_CHAINS) \
+		$(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
+	$(EXPECT_FAILURE) 'FAIL scan balance ($(ROOT)/tests/cases/scan_chains_short.txt)' \
+		openroad -python -exit $(ROOT)/scripts/check_metrics.py --odb $(CHECK_ODB) \
+		--chains $(ROOT)/tests/cases/scan_chains_short.txt
