@@ -35,12 +35,15 @@ signoff_only() {
 
 step model python3 -m pytest -q tests/test_model.py
 step histogram_bench bash tests/run_histogram_tb.sh
+step reset_xcheck make reset-xcheck
 step withdrawn_bad_input expect_failure python3 scripts/check_withdrawn.py tests/cases/withdrawn_bad.v
-step function signoff_only build/signoff/ci-function --only lock,design,bench,mutants -j 8
+step function signoff_only build/signoff/ci-function --only lock,design,bench,coverage,mutants -j 8
 step flow_place make place
 step withdrawn_netlist python3 scripts/check_withdrawn.py build/flow/results/sky130hd/wqm/base/1_2_yosys.v
 step early signoff_only build/signoff/ci-early --early build/flow/results/sky130hd/wqm/base/3_place.odb
 step placed_design make check-placed
+step scan_shift make scan-sim
+step metrics make check-metrics
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
