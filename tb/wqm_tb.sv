@@ -117,6 +117,8 @@ module wqm_tb;
   int races_before;
   int races_after;
   int races_across;
+  bit presetn_fell;
+  bit rst_ch_fell;
 
   task automatic fail(input string message);
     errors++;
@@ -190,6 +192,8 @@ module wqm_tb;
     races_before = 0;
     races_after = 0;
     races_across = 0;
+    presetn_fell = 1'b0;
+    rst_ch_fell = 1'b0;
     stim_count = 0;
     cfg_count = 0;
     cmd_count = 0;
@@ -467,7 +471,7 @@ module wqm_tb;
         apb_penable = 1'b1;
         for (int i = 0; i < aux; i++) begin
           #(PCLK_SAMPLE - PCLK_DRIVE);
-          if (apb_pready !== 1'b0) fail("access ended count_first presetn asserted");
+          if (apb_pready !== 1'b0) fail("access ended before presetn asserted");
           @(posedge pclk);
           #(PCLK_DRIVE);
         end
@@ -510,7 +514,7 @@ module wqm_tb;
       end
     end
     if (cfg_count > 0 && cyc > -200) begin
-      fail($sformatf("configuration ended at cycle %0d, count_second cycle -200", cyc));
+      fail($sformatf("configuration ended at cycle %0d, after cycle -200", cyc));
     end
     for (int i = 0; i < cmd_count; i++) begin
       run_command(cmd_mem[i]);
@@ -518,11 +522,38 @@ module wqm_tb;
     bus_done = 1'b1;
   end
 
-  // pready only in the access phase
+  // pready only in the access phase, and all bus outputs low in presetn
   always @(posedge pclk) begin
     #(PCLK_SAMPLE);
     if (running && apb_pready === 1'b1 && !(apb_psel && apb_penable)) begin
       fail("apb_pready outside an access phase");
+    end
+    if (presetn_fell && presetn === 1'b0 && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h0)) begin
+      fail($sformatf("presetn low: pready %b pslverr %b prdata %h", apb_pready, apb_pslverr, apb_prdata));
+    end
+  end
+
+  // Outputs are judged only after a reset falls later than time zero. A reset that is low from
+  // the start may not reach registers on a gated clock, whose start values are random in gate
+  // simulation.
+  always @(negedge presetn) begin
+    if ($realtime > 0.0) presetn_fell = 1'b1;
+  end
+
+  always @(negedge rst_ch_n) begin
+    if ($realtime > 0.0) rst_ch_fell = 1'b1;
+  end
+
+  // pause outputs before the run, while the channel side is reset or idle
+  initial begin
+    wait (rst_ch_fell);
+    @(posedge clk_ch);
+    while (!running) begin
+      #(sample_ns);
+      if (!running && (pause_req !== 1'b0 || pause_sector !== 32'h0)) begin
+        fail($sformatf("before the run: pause_req %b pause_sector %h, expected 0", pause_req, pause_sector));
+      end
+      @(posedge clk_ch);
     end
   end
 

@@ -99,6 +99,7 @@ class Plan:
         self.unstable_ok = set()
         self.notes = []
         self.keep = set()
+        self.unwritten = []
         self.loose = set()
         self.tail = 400
         self.start = START
@@ -198,6 +199,15 @@ class Plan:
         self.bits[bit] = 1
         self.keep.add(bit)
 
+    def inject_short_space(self, bit):
+        self.bits[bit - 6:bit + 7] = 1
+        self.bits[bit] = 0
+        self.keep.add(bit)
+
+    def unwrite(self, first_bit, last_bit):
+        # recorded bits whose marks never reached the disc, so the read-back there is a space
+        self.unwritten.append((first_bit, last_bit))
+
     def reset_pulse(self, first, last):
         self.reset[first:last] = 1
         self.rst_spans.append((first, last))
@@ -262,6 +272,8 @@ def stimulus(plan):
     fixed = fix_short_runs(np.where(gate, plan.bits, 0).astype(np.uint8), plan.keep)
     plan.bits = np.where(gate, fixed, plan.bits).astype(np.uint8)
     written = np.where(gate, plan.bits, 0).astype(np.uint8)
+    for first, last in plan.unwritten:
+        written[first:last] = 0
     ch = channel.Channel(plan.delay_bits, plan.phase, seed=plan.seed + 1000)
     adc0, adc1 = ch.samples(written, plan.cycles, sigma_per_cycle=plan.sigma, overrides=plan.overrides)
     packed = (plan.bits[0::2].astype(np.int64) << 1) | plan.bits[1::2]
@@ -593,7 +605,7 @@ def case_hits_hold():
 
 
 def case_delay_max():
-    plan = Plan("delay_max", 8128 + 9 * 2048 + 800, delay=16256, offset=17, phase=0, seed=13)
+    plan = Plan("delay_max", 8128 + 9 * 2048 + 800, delay=16256, offset=31, phase=0, seed=13)
     numbers = [0x7FFFFFF8 + k for k in range(9)]
     plan.session(150, [2048] * 9, numbers)
     plan.cfg = [(a, 0 if a == ADDR["THRESHOLD"] else d) for a, d in plan.cfg]
@@ -604,7 +616,7 @@ def case_delay_max():
 
 
 def case_delay_min():
-    plan = Plan("delay_min", 16000, delay=64, offset=13, phase=1, seed=14)
+    plan = Plan("delay_min", 52400, delay=64, offset=13, phase=1, seed=14)
     lengths = sector_lengths(plan.rng, 6)
     numbers = [0x900 + k for k in range(6)]
     first = plan.session(300, lengths[:3], numbers[:3])
@@ -621,6 +633,15 @@ def case_delay_min():
     plan.noisy(sectors[2]["start"], end, BAD_SIGMA)
     plan.bad.add(numbers[5])
     plan.good.update([numbers[1], numbers[4]])
+    # one long sector: after its acquisition the recorded stream is a single mark that never
+    # reached the disc, so MISMATCHES passes 65,536; a stuck ADC stretch inside it leaves the
+    # detector between two levels
+    long_start = end + 2100
+    plan.session(long_start, [34500], [0x906])
+    long_end = long_start + 34500
+    plan.set_bits(2 * (long_start + 600), np.ones(2 * (long_end - long_start - 600), dtype=np.uint8))
+    plan.unwrite(2 * (long_start + 600), 2 * long_end)
+    plan.disturb(long_start + 800, long_start + 1100, 168)
     set_threshold(plan)
     res, _, _ = run_model(plan)
     for k in (1, 4):
@@ -630,6 +651,11 @@ def case_delay_min():
         plan.read_regs(done + 40, ["COMPLETED_SECTOR", "COMPLETIONS", "UNEVALUATED", "STATUS"])
         plan.read_table(done + 100, 0, pick(res, done, 0))
         plan.read_table(done + 100, 1, pick(res, done, 1))
+    plan.read_regs(plan.aligned_cycle(long_start) + 700, ["STATUS", "ACQ_MIN", "MISMATCHES"])
+    plan.read_regs(plan.aligned_cycle(long_end) + 100, ["MISMATCHES", "STATUS", "COMPLETED_SECTOR",
+                                                        "COMPLETIONS", "UNEVALUATED"])
+    if res.reg_value("MISMATCHES", plan.cycles) <= 0xFFFF:
+        raise AssertionError("delay_min: MISMATCHES stays below 65,536")
     return plan
 
 
@@ -638,6 +664,15 @@ def case_odd():
     first = plan.session(300, sector_lengths(plan.rng, 3), [0x4400, 0x4401, 0x4402])
     end1 = first[-1]["start"] + first[-1]["length"]
     plan.noisy(first[2]["start"], end1, BAD_SIGMA)
+    # mismatches on both sides of the first bit of the acquisition window at the planted offset,
+    # so ACQ_MIN shows where the window starts
+    window = 2 * first[0]["start"] + 32 - plan.offset
+    plan.set_bits(window - 8, np.ones(16, dtype=np.uint8))
+    plan.unwrite(window - 8, window + 8)
+    # the last edge of the unevaluated first sector is 4 bits before the next sync, so it is
+    # released after the sync, once its following run reaches 9 bits
+    sync = 2 * first[1]["start"]
+    plan.set_bits(sync - 8, np.array([0, 0, 1, 1] + [0] * 14, dtype=np.uint8))
     plan.session(end1 + 11000, sector_lengths(plan.rng, 3), [0x4403, 0x4404, 0x4405])
     plan.good.update([0x4401, 0x4403, 0x4404, 0x4405])
     plan.bad.add(0x4402)
@@ -768,9 +803,17 @@ def case_reset_ch():
 
 
 def case_reset_p():
-    plan = Plan("reset_p", 15000, delay=777, offset=3, phase=0, seed=19)
+    plan = Plan("reset_p", 20000, delay=777, offset=3, phase=0, seed=19)
     numbers = [0x8100 + k for k in range(6)]
     sectors = plan.session(200, sector_lengths(plan.rng, 6), numbers)
+    end = sectors[-1]["start"] + sectors[-1]["length"]
+    # an enable drop in the next session's acquisition cancels it and clears the kept offset, so
+    # that session is never locked
+    late = plan.session(end + 2100, sector_lengths(plan.rng, 2), [0x8180, 0x8181])
+    late_end = late[-1]["start"] + late[-1]["length"]
+    drop = plan.aligned_cycle(late[0]["start"]) + 200
+    plan.write(drop, ADDR["CTRL"], plan.ctrl & ~CTRL_ENABLE, what="enable off")
+    plan.write(drop + 60, ADDR["CTRL"], plan.ctrl, what="enable on")
     for k in (2, 5):
         plan.noisy(sectors[k]["start"], sectors[k]["start"] + sectors[k]["length"], BAD_SIGMA)
         plan.bad.add(numbers[k])
@@ -787,8 +830,9 @@ def case_reset_p():
     plan.preset(quiet, ADDR["ID"], 0, after=0, hold=40)
     plan.read(quiet + 120, ADDR["COMPLETIONS"], what="COMPLETIONS")
     done = completion_cycle(res, numbers[4])
+    plan.read_table(done + 20, 1, pick(res, done, 1))
     plan.read_regs(done + 40, STATUS_SET)
-    plan.read_table(done + 100, 1, pick(res, done, 1))
+    plan.read_regs(plan.aligned_cycle(late_end) + 100, ["STATUS", "ACQ_MIN", "UNEVALUATED", "COMPLETIONS"])
     return plan
 
 
@@ -807,7 +851,10 @@ def case_flush():
     flush_at = plan.aligned_cycle(first[2]["start"]) + 1000
     plan.write(flush_at, ADDR["DELAY"], plan.delay, what="flush")
     plan.write(plan.aligned_cycle(end1) + 600, ADDR["ACQ_THRESHOLD"], 0, what="no lock")
+    # the session that cannot lock also runs at full gain, so ACQ_MIN shows the clipped samples
+    plan.write(plan.aligned_cycle(end1) + 600, ADDR["GAIN"], 0xFF, what="full gain")
     plan.write(plan.aligned_cycle(end2) + 600, ADDR["ACQ_THRESHOLD"], ACQ_THRESHOLD, what="lock again")
+    plan.write(plan.aligned_cycle(end2) + 600, ADDR["GAIN"], channel.GAIN, what="gain again")
     set_threshold(plan)
     res, _, _ = run_model(plan)
     after = plan.aligned_cycle(first[3]["start"]) + 300
@@ -880,28 +927,33 @@ def case_regs():
     numbers = [0xA100 + k for k in range(4)]
     sectors = plan.session(400, sector_lengths(plan.rng, 4), numbers)
     plan.inject_short_run(2 * sectors[2]["start"] + 700)
-    plan.inject_short_run(2 * sectors[3]["start"] + 900)
+    # a 1T space on the later bit of a pair
+    plan.inject_short_space(2 * sectors[3]["start"] + 901)
     end = sectors[-1]["start"] + sectors[-1]["length"]
     plan.valid[end + 300:end + 340] = 1
     plan.bits[2 * end:2 * end + 800] = 0
     second = plan.session(end + 2400, sector_lengths(plan.rng, 2), [0xA104, 0xA105])
-    plan.good.update([0xA101, 0xA104])
-    plan.bad.add(0xA105)
     plan.noisy(second[1]["start"], second[1]["start"] + second[1]["length"], BAD_SIGMA)
     policy_off = plan.aligned_cycle(sectors[3]["start"]) + 300
     plan.write(policy_off, ADDR["CTRL"], plan.ctrl & ~CTRL_POLICY, what="policy off")
+    later = plan.aligned_cycle(end) + 600
     res, _, _ = run_model(plan)
-    good = [s.score for s in res.sectors if s.number in plan.good and s.evaluated]
-    bad = [s.score for s in res.sectors if s.number in plan.bad and s.evaluated]
-    if max(good) >= min(bad):
-        raise AssertionError(f"regs: good scores {good} overlap bad scores {bad}")
-    threshold = (max(good) + min(bad)) // 2
+
+    # The compare is strict, so a sector whose score equals THRESHOLD passes and one just above
+    # it pauses. The score of 0xA105 carries from its low byte into bit 9 on the way.
+    scores = {s.number: s.score for s in res.sectors if s.evaluated}
+    if scores[0xA104] == 0 or not 0x200 <= scores[0xA105] < 0x400:
+        raise AssertionError(f"regs: scores {[(hex(n), v) for n, v in sorted(scores.items())]} do not suit "
+                             "the threshold steps")
+    plan.notes.append("scores " + ", ".join(f"{n:#x} {v}" for n, v in sorted(scores.items())))
     for cmd in plan.commands:
         if cmd.op == OP_WRITE and cmd.addr == ADDR["THRESHOLD"] and not cmd.err:
-            cmd.data = threshold
+            cmd.data = scores[0xA101]
+    plan.write(later + 100, ADDR["THRESHOLD"], scores[0xA104] - 1, what="THRESHOLD")
+    verdict = completion_cycle(res, 0xA104) - 2
+    plan.write(verdict + 20, ADDR["THRESHOLD"], scores[0xA105], what="THRESHOLD")
     res, _, _ = run_model(plan)
     plan.read_regs(policy_off + 100, ["UNEVALUATED", "ERROR", "COMPLETIONS", "COMPLETED_SECTOR"])
-    later = plan.aligned_cycle(end) + 600
     plan.read_regs(later, ["ERROR", "UNEVALUATED", "COMPLETIONS", "COMPLETED_SECTOR", "STATUS"])
     plan.write(later + 100, ADDR["ERROR"], 0x1, what="clear rule")
     plan.read(later + 100, ADDR["ERROR"], what="ERROR")

@@ -204,3 +204,42 @@ def test_viterbi_tie_goes_to_the_lower_state():
     pair = vit.step(-48)
     assert pair == 0
     assert vit.pm[0] == 0
+
+
+def test_last_edge_after_the_sync_keeps_its_sector():
+    plan, found = session_plan(sectors=3)
+    sync = 2 * found[1]["start"]
+    plan.set_bits(sync - 8, np.array([0, 0, 1, 1] + [0] * 14, dtype=np.uint8))
+    res, _, _ = run_model(plan)
+    shift = plan.delay + plan.offset
+    last = [e for e in res.events if e.last and e.sector == 0x100][0]
+    assert last.edge and last.table == 1
+    assert last.edge_bit == sync - 4 + shift
+    assert last.bit == last.edge_bit + 8
+    assert not last.evaluated
+    assert last.cycle == last.bit // 2 + 6
+    first_next = [e for e in res.events if e.sector == 0x101][0]
+    assert first_next.tag != last.tag
+
+
+def test_score_equal_to_threshold_is_not_paused():
+    plan, _ = session_plan(sectors=3, sigma=6.0)
+    res, _, _ = run_model(plan)
+    score = [s.score for s in res.sectors if s.number == 0x101][0]
+    assert score > 0
+    for threshold, paused in ((score, False), (score - 1, True)):
+        plan.cfg = [(a, threshold if a == ADDR["THRESHOLD"] else d) for a, d in plan.cfg]
+        res, _, _ = run_model(plan)
+        assert (0x101 in [p.sector for p in res.pauses]) == paused
+
+
+def test_unwritten_marks_read_back_as_space():
+    plan, found = session_plan(sectors=2)
+    first = 2 * found[0]["start"] + 1200
+    plan.set_bits(first, np.ones(40, dtype=np.uint8))
+    plan.unwrite(first, first + 40)
+    res, _, _ = run_model(plan)
+    lo, det = res.detected[0]
+    shift = plan.delay + plan.offset
+    middle = [(det[(m >> 1) - lo] >> (1 - m % 2)) & 1 for m in range(first + 8 + shift, first + 32 + shift)]
+    assert middle == [0] * 24
