@@ -42,14 +42,19 @@ Closed:
   the review table (`doc/design_review.rst`).
 - The full RTL, the Python reference model, and the self-checking testbench
   with eleven runs, all passing on the RTL (`signoff run --only
-  lock,design,bench`).
+  lock,design,bench`), with 99.2% of lines and 98.7% of branches covered.
+- The project's own checks: the scan shift simulation through all eight
+  chains, the four-state reset simulation and the layout metrics, each seen
+  to fail on its bad input.
 - Synthesis, the floorplan, the power grid, scan stitching and placement at
   the real clock, with the placed-design check.
 
 Open:
-- Mutants and coverage: the first mutant run caught 18 of 30 (bar 26).
+- Mutants: 22 of 30 caught in the draw over all modules (bar 26) and 18 of 20
+  in control logic (bar 14). Five survivors change no output or need inputs
+  that the input rules forbid, and three change only timing that the
+  interface leaves free; `signoff/pending` gives each.
 - Clock tree, routing, GDS and the whole sign-off run.
-- The project's own scan shift, four-state reset and metric scripts.
 - A blank acquisition window locks without evidence (review row 25).
 - `signoff/pending` lists every open sign-off item.
 
@@ -58,8 +63,9 @@ Open:
 The test command is `make ci` (`.ci/run` installs what it needs and calls
 it). It runs the model's tests, the histogram unit bench, the withdrawal
 check on a bad and a real netlist, `signoff run --only
-lock,design,bench,mutants`, the flow through detailed placement,
-`signoff run --early` on the placed database and the placed-design check.
+lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through detailed placement,
+`signoff run --early` on the placed database, the placed-design check, the
+scan shift simulation and the layout metrics.
 
 | target | what it does |
 |---|---|
@@ -68,7 +74,8 @@ lock,design,bench,mutants`, the flow through detailed placement,
 | `make histogram-bench` | the histogram engine's unit bench |
 | `make place` | memory release, synthesis, floorplan, grid, scan and placement |
 | `make check-placed` | holds the placed design to the floorplan and scan targets |
-| `make function` | `signoff run --only lock,design,bench,mutants` |
+| `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
+| `make scan-sim`, `make reset-xcheck`, `make check-metrics` | the project's own checks, each with its bad input |
 
 Tools needed: `signoff` (the sign-off command, 1.6d), OpenROAD-flow-scripts
 with OpenROAD and Yosys (with `read_slang`), Verilator 5, Icarus Verilog 13,
