@@ -29,6 +29,7 @@ expect_failure() {
 signoff_only() {
   local out=$1
   shift
+  mkdir -p "$(dirname "$out")"
   signoff run signoff/wqm.toml --out "$out" "$@" | tee "$out.txt"
   grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$out.txt"
 }
