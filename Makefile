@@ -23,7 +23,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/
 	WORK_HOME=$(BUILD) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) EQ_TAPS=$(EQ_TAPS)
 
 .PHONY: release synth synth-units floorplan global-place place check-withdrawn check-placed timing-place picture \
-	clean-flow FORCE
+	cts groute route final eco timing-cts timing-final picture-final clean-flow FORCE
 FORCE:
 
 # Each stage runs when the content of its inputs changes, not their dates. Its .inputs file
@@ -35,6 +35,8 @@ define hash_inputs
 endef
 
 FLOW_CONFIG := $(ROOT)/flow/config.mk $(addprefix $(ROOT)/constraints/,wqm_flow.sdc wqm_func.sdc)
+BACKEND_CONFIG := $(FLOW_CONFIG) $(ROOT)/flow/backend.mk
+FINISH_CONFIG := $(BACKEND_CONFIG) $(ROOT)/flow/finish.mk
 
 # memory release
 release: $(BUILD)/stamps/release.done
@@ -122,6 +124,75 @@ picture: place
 	WQM_PICTURE_ODB=$(RESULTS)/3_place.odb WQM_PICTURE_PNG=$(BUILD)/wqm_placed.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/picture.tcl
 
+# clock tree, the SRAM and test-mux clock pins joined to it, repair, then a hold pass in mode shift
+cts: $(STAMPS)/cts.done
+
+$(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
+	$(call hash_inputs,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(ROOT)/constraints/wqm_shift.sdc \
+		$(addprefix $(ROOT)/flow/,pre_cts.tcl post_cts.tcl shift_hold.tcl tie_padding.tcl) $(BACKEND_CONFIG),)
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.inputs
+	$(ORFS) do-4_1_cts
+	WQM_SHIFT_IN=4_1_cts.odb WQM_SHIFT_OUT=4_cts.odb \
+		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_cts_shift_hold
+	touch $@
+
+# global route on met1 to met4, with repair and antenna diodes
+groute: $(STAMPS)/groute.done
+
+$(STAMPS)/groute.inputs: $(STAMPS)/cts.done FORCE
+	$(call hash_inputs,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc \
+		$(addprefix $(ROOT)/flow/,pre_global_route.tcl post_global_route.tcl tie_padding.tcl) $(BACKEND_CONFIG),)
+
+$(STAMPS)/groute.done: $(STAMPS)/groute.inputs
+	$(ORFS) do-5_1_grt
+	touch $@
+
+# detailed route and filler cells
+route: $(STAMPS)/route.done
+
+$(STAMPS)/route.inputs: $(STAMPS)/groute.done FORCE
+	$(call hash_inputs,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(BACKEND_CONFIG),)
+
+$(STAMPS)/route.done: $(STAMPS)/route.inputs
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# metal fill, final database, netlist, SPEF and GDS
+final: $(STAMPS)/final.done
+
+KLAYOUT_TECH := $(BUILD)/klayout/sky130hd.lyt
+
+$(STAMPS)/final.inputs: $(STAMPS)/route.done FORCE
+	$(call hash_inputs,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ROOT)/scripts/fill_layers.py \
+		$(FINISH_CONFIG),)
+
+$(STAMPS)/final.done: $(STAMPS)/final.inputs
+	$(PYTHON) $(ROOT)/scripts/fill_layers.py --lyt $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+		--fill $(FLOW_HOME)/platforms/sky130hd/fill.json --out $(KLAYOUT_TECH)
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+	touch $@
+
+# scripted ECO on the routed database
+eco: final
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+
+# slow-corner setup and fast-corner hold of later stages in mode func. Global routing reports
+# its own in the hook after it, since its stored guides give no parasitics to a new session.
+timing-cts: cts
+	WQM_REPORT_ODB=$(RESULTS)/4_cts.odb WQM_REPORT_SDC=$(ROOT)/constraints/wqm_func.sdc WQM_REPORT_TREE=1 \
+		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/report_timing.tcl RUN_LOG_NAME_STEM=4_cts_timing
+
+timing-final: final
+	WQM_REPORT_ODB=$(RESULTS)/6_final.odb WQM_REPORT_SDC=$(ROOT)/constraints/wqm_func.sdc WQM_REPORT_TREE=1 \
+		WQM_REPORT_SPEF=$(RESULTS)/6_final.spef \
+		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/report_timing.tcl RUN_LOG_NAME_STEM=6_final_timing
+
+picture-final: final
+	WQM_PICTURE_ODB=$(RESULTS)/6_final.odb WQM_PICTURE_PNG=$(BUILD)/wqm_final.png WQM_PICTURE_WIDTH=1200 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/picture.tcl
+
 clean-flow:
 	rm -rf $(STAMPS) $(RESULTS) $(REPORTS) $(PLAN) $(BUILD)/logs/sky130hd/wqm/$(FLOW_VARIANT) \
 		$(BUILD)/objects/sky130hd/wqm/$(FLOW_VARIANT)
@@ -182,3 +253,24 @@ check-metrics:
 	$(EXPECT_FAILURE) 'FAIL scan balance ($(ROOT)/tests/cases/scan_chains_short.txt)' \
 		openroad -python -exit $(ROOT)/scripts/check_metrics.py --odb $(CHECK_ODB) \
 		--chains $(ROOT)/tests/cases/scan_chains_short.txt
+
+# hand-off views and the whole sign-off
+.PHONY: views signoff
+
+VIEWS := $(ROOT)/build/views
+
+views: final
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+		WQM_VIEWS=$(VIEWS) WQM_VIEW_CORNER=$$corner WQM_VIEW_SDC=$(ROOT)/constraints/wqm_func.sdc \
+			$(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/wqm.gds
+	cp $(RESULTS)/6_final.spef $(VIEWS)/wqm.spef
+	cp $(ROOT)/constraints/wqm_func.sdc $(ROOT)/constraints/wqm_shift.sdc $(VIEWS)/
+
+signoff: views
+	$(MAKE) --no-print-directory reset-xcheck
+	$(MAKE) --no-print-directory scan-sim CHECK_ODB=$(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory check-metrics CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef
+	signoff run $(ROOT)/signoff/wqm.toml --out $(ROOT)/build/signoff/wqm -j 8

@@ -8,6 +8,8 @@ unset_path_exceptions -hold -from [get_ports scan_in*]
 set_input_delay {*}$clk_ch_edge -max 5.0 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$clk_ch_edge -min 0.0 [get_ports {scan_en scan_in*}]
 
-# In shift the pclk registers run on clk_ch, where mode shift times their scan enable. Timed
-# here, scan_en would reach them as a crossing from clk_ch that never occurs in operation.
+# scan_en is held 0 in mode func, and in mode shift the pclk registers run on clk_ch behind
+# the test clock mux, so no mode has a path from scan_en to a register clocked by pclk. Here
+# it would count as a crossing bound measured from the clk_ch tree's latency. The real shift
+# paths into those registers are timed and hold-repaired with the shift SDC after the tree.
 set_false_path -from [get_ports scan_en] -to [get_clocks pclk]

@@ -63,13 +63,9 @@ export PRE_IO_PLACEMENT_TCL = $(WQM_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(WQM_FLOW)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(WQM_FLOW)/tie_padding.tcl
 
-# clock tree
-export PRE_CTS_TCL = $(WQM_FLOW)/tie_padding.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(WQM_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
-
 # routing: signals on met1 to met4, met5 for the grid alone
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
-export PRE_GLOBAL_ROUTE_TCL = $(WQM_FLOW)/pre_global_route.tcl
+
+# clock tree, routing and finishing, kept apart so that their changes leave placement be
+include $(WQM_FLOW)/backend.mk

@@ -1,9 +1,21 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(WQM_REPORT_ODB)
-read_sdc $::env(WQM_REPORT_SDC)
+
+# after the tree, port budgets count from its mean arrival
+if { [env_var_exists_and_non_empty WQM_REPORT_TREE] } {
+  set ::clock_tree_built 1
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Parasitics come first, as in sign-off, since the port budgets take the mean clock arrival
+# when the SDC is read.
+if { [env_var_exists_and_non_empty WQM_REPORT_SPEF] } {
+  read_spef $::env(WQM_REPORT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+read_sdc $::env(WQM_REPORT_SDC)
 
 proc report_worst { kind corner group count } {
   puts "\n$kind at corner $corner, path group $group"

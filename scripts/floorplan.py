@@ -22,9 +22,12 @@ ROW_INSET = 60.0
 CHANNEL = 50.0
 MIN_END_GAP = 40.0
 
-# An SRAM whose top edge lies 0.8 um above a multiple of 6.9 um routes; 2.5 and 3.6 overflowed.
+# Global routing counts a track as blocked in a whole 6.9 um cell if an obstruction enters
+# it. The SRAM obstructions stop 0.62 um short of the top edge, where the pins end, so a top
+# edge 0.6 um above a multiple of 6.9 um keeps them out of the cell that holds the pins. At
+# 0.8 um they entered it by 0.18 um, and 13 cells along the top edges overflowed.
 SRAM_TOP_PITCH = 6.9
-SRAM_TOP_OFFSET = 0.8
+SRAM_TOP_OFFSET = 0.6
 
 DELAY_LINE = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 TABLE = "sky130_sram_1kbyte_1rw1r_32x256_8"

@@ -1,0 +1,106 @@
+source $::env(WQM_FLOW)/tie_padding.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# port buffers
+# Every port that switches gets a buffer beside its pin. Placement buffers most of them, but
+# not the clock ports, scan_mode under case analysis, or the scan outputs stitched after it.
+# The clock ports get a buf_16, since their port model is a buf_2 that cannot drive the wire
+# to the root of the tree, and a clkbuf would make the tree builder skip the net.
+proc ::wqm_is_buffer { inst } {
+  return [regexp {^sky130_fd_sc_hd__(clk)?(buf|dlygate|clkdlybuf)} [[$inst getMaster] getName]]
+}
+
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set iterms [$net getITerms]
+  if { [llength $iterms] == 0 } {
+    continue
+  }
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+  set x [expr { min(max($x, [$core xMin] / $dbu + 8), [$core xMax] / $dbu - 8) }]
+  set y [expr { min(max($y, [$core yMin] / $dbu + 8), [$core yMax] / $dbu - 8) }]
+  set buffer_name "[regsub -all {[][]} $name _]port_buffer"
+  if { [$bterm getIoType] eq "INPUT" } {
+    if { [llength $iterms] == 1 && [::wqm_is_buffer [[lindex $iterms 0] getInst]] } {
+      continue
+    }
+    set master [expr { $name in {clk_ch pclk} ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_4" }]
+    insert_buffer -buffer_cell $master -net [$net getName] -location [list $x $y] \
+      -buffer_name $buffer_name -net_name "${buffer_name}_net"
+  } else {
+    if { [llength $iterms] == 1 && [::wqm_is_buffer [[lindex $iterms 0] getInst]] } {
+      continue
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net [$net getName] -load_pins [get_ports $name] \
+      -location [list $x $y] -buffer_name $buffer_name
+  }
+  utl::info FLW 929 "$name buffered beside its pin"
+}
+
+# clock gates
+# The wrapper's sdlclkp_1 gave its gated branch 2 ns of slew at the slow corner.
+set strong [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
+set upsized 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "sky130_fd_sc_hd__sdlclkp_1" } {
+    $inst swapMaster $strong
+    incr upsized
+  }
+}
+utl::info FLW 930 "$upsized clock gates upsized to sdlclkp_4"
+
+# test clock mux
+# Placement left the mux beside the pclk pin, 470 um from the pclk logic, and its mux2_1
+# drove that wire to the root of the pclk tree with 4 ns of slew at ss. It moves to the
+# middle of the pins that it clocks and takes the strongest drive.
+set mux [$block findInst u_pclk_mux.u_cell]
+set sum_x 0
+set sum_y 0
+set count 0
+foreach iterm [[[$mux findITerm X] getNet] getITerms] {
+  if { [$iterm getInst] ne $mux } {
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    incr sum_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    incr count
+  }
+}
+$mux swapMaster [$db findMaster sky130_fd_sc_hd__mux2_8]
+$mux setLocation [expr { $sum_x / $count }] [expr { $sum_y / $count }]
+utl::info FLW 928 [format "test clock mux moved to %.1f %.1f um beside its %d clock pins" \
+  [expr { $sum_x / $count / double($dbu) }] [expr { $sum_y / $count / double($dbu) }] $count]
+
+# clock pins that join the tree after it is built
+# The tree builder takes the SRAM clock pins and the test clock mux as macros and pads
+# their branches with delay buffers from its own estimate, which left the SRAMs 1.2 ns
+# ahead of the flip-flops that write them and the pclk logic 3 ns late in mode shift.
+# These pins are joined to the built register tree in post_cts.tcl instead.
+set ::wqm_detached {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
+    set pins {clk0 clk1}
+  } elseif { [string match u_pclk_mux.* [$inst getName]] } {
+    set pins {A1}
+  } else {
+    continue
+  }
+  foreach pin $pins {
+    set iterm [$inst findITerm $pin]
+    lappend ::wqm_detached [list [$inst getName] $pin [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+utl::info FLW 931 "[llength $::wqm_detached] clock pins held back from the tree builder"
+
+detailed_placement

@@ -1,0 +1,26 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# The flow times mode func with scan_en free. In mode shift the pclk logic runs on clk_ch
+# behind the test clock mux and the reset ports reach the flip-flops directly, so its hold
+# paths exist in no other mode and are repaired here, in a session with that mode's SDC.
+read_db $::env(RESULTS_DIR)/$::env(WQM_SHIFT_IN)
+set ::clock_tree_built 1
+read_sdc $::env(WQM_CONSTRAINTS)/wqm_shift.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(WQM_FLOW)/tie_padding.tcl
+
+estimate_parasitics -placement
+report_worst_slack -min
+report_tns -min
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -min
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
+
+write_db $::env(RESULTS_DIR)/$::env(WQM_SHIFT_OUT)
