@@ -4,7 +4,10 @@ Runs
 Each row is a run of the flow that decided something. WNS and TNS are
 slow-corner setup on ``clk_ch`` in mode ``func``, hold is the fast-corner
 worst hold slack, both in ns. Before routing they rest on estimated
-parasitics and on the SRAMs' typical view, so they are estimates.
+parasitics and on the SRAMs' typical view, so they are estimates. The
+back-end runs before b49b21e were made with earlier versions of the clock
+and global-route hooks than that commit holds; route-1's sign-off figures
+come from ``signoff`` itself on that layout.
 
 .. list-table::
    :header-rows: 1
@@ -27,5 +30,55 @@ parasitics and on the SRAMs' typical view, so they are estimates.
      - +0.142
      - not routed
      - not routed
-     - 2,351,418, 50%
+     - 2,351,418 um2 with macros, 50%
      - ``place-01.rst``
+   * - cts-2
+     - before b49b21e
+     - clock tree
+     - +1.43
+     - 0
+     - +0.08
+     - not routed
+     - not routed
+     - 468,737 um2 of cells, 50.8%
+     - ``backend.rst``
+   * - groute-1
+     - before b49b21e
+     - global route, stopped
+     -
+     -
+     -
+     - 32
+     -
+     -
+     - ``backend.rst``
+   * - groute-6
+     - before b49b21e
+     - global route
+     - +0.60 (flow SDC)
+     - 0
+     - +0.03
+     - 0
+     -
+     - 487,611 um2 of cells, 51.2%
+     - ``backend.rst``
+   * - route-1
+     - before b49b21e
+     - GDS and sign-off
+     - +0.711 (sign-off)
+     - 0
+     - +0.011 func, -1.575 shift
+     - 0
+     - 0
+     - 442,483 um2 of cells, 51.16%
+     - ``route-1.rst``
+   * - cts-3
+     - b49b21e
+     - clock tree
+     - +1.04
+     - 0
+     - +0.08
+     - not routed
+     - not routed
+     -
+     - ``backend.rst``

@@ -12,51 +12,65 @@ is too high. It is one flat sky130hd block at 80 MHz (`clk_ch`) with an APB
 port at 40 MHz (`pclk`), eight 256x32 SRAM macros for the histogram buffers
 and two 1024x8 macros for the delay line.
 
-![placed layout](runs/wqm_placed.png)
+![routed layout](runs/wqm_final.png)
 
 ## Targets and results
 
-Figures come from commit 4be04c4 unless a row says otherwise. Placed timing
-rests on estimated parasitics and on the SRAMs' typical view, so it is an
-estimate; sign-off has not been run on a routed layout yet.
+The figures come from `signoff` on the first routed layout (run route-1,
+recorded in `runs/route-1.rst`), built from the RTL and constraints of
+commit b49b21e with earlier versions of its clock and global-route hooks,
+and from the bench and CI runs of that commit. Paths and power through the
+SRAMs rest on their typical view only, so those figures are estimates.
+The block is not signed off.
 
 | target | limit | result | source |
 |---|---|---|---|
-| `clk_ch` setup at ss, 1.60 V, 100 C, 5% OCV | slack >= 0 at 12.5 ns | +1.818 ns placed, not signed off | run place-01 |
-| hold at ff | slack >= 0 | +0.142 ns placed, not signed off | run place-01 |
+| `clk_ch` setup, mode `func`, ss 1.60 V 100 C, 5% OCV | >= 0 at 12.5 ns | +0.711 ns | route-1, `signoff` |
+| hold, mode `func`, ss / tt / ff | >= 0 | +0.177 / +0.011 / +0.018 ns | route-1, `signoff` |
+| hold and removal, mode `shift` | >= 0 | -1.575 ns hold, -1.215 ns removal at ss (open) | route-1, `signoff` |
+| clock skew at port registers, `clk_ch` | 0.5 ns | 0.558 ns at ss in `func` (open) | route-1, `signoff` |
+| clock slew at tt | 150 ps | 497 ps on the `pclk` branch (open) | route-1, `signoff` |
 | channel rate | 160 Mb/s | 160.0 Mb/s | bench run workload (`bench_channel_mbps`) |
 | pause request after the last edge | 8 cycles | 4 cycles in every run | bench (`bench_max_pause_latency_cycles`) |
 | counter write after the edge | 5 cycles | 4.5 cycles by construction, asserted on every write | histogram unit bench |
-| size with scan | about 36,000 cells | 35,747 at `EQ_TAPS` = 9 | run place-01 |
-| outline | 3:2 at 48% | 2,663.4 x 1,776.2 um core at 47.98% | run place-01 |
-| scan | 8 chains within 10% | 8 chains of 792 and 793 | run place-01 |
+| size with scan | about 36,000 cells | 35,697 synthesized at `EQ_TAPS` = 9 | `signoff` size |
+| outline | 3:2 at 48% | 2,663.4 x 1,776.2 um core, 47.98% at the start, 51.16% routed | place-01, route-1 |
+| scan | 8 chains within 10% | 8 chains of 792 and 793, all shifted in simulation | `make scan-sim` |
 | withdrawn 512x32 in a netlist | none | none | `scripts/check_withdrawn.py` |
-| signal layers | met1 to met4 | not routed yet | |
-| static IR drop | 3% per rail | not run yet | |
-| DRC, LVS | clean | not run yet | |
+| signal layers | met1 to met4 | met1 to met4, 0 router violations | route-1, `signoff` routing |
+| static IR drop per rail | 3% | 0.530% VDD, 0.510% VSS, fed at the met5 strap ends | route-1, `signoff` ir |
+| power, workload at tt | | 146.9 mW | route-1, `signoff` power |
+| DRC, LVS | clean | 0 markers, LVS clean | route-1, `signoff` decks |
+| equivalence, gate simulation | pass | pass | route-1, `signoff` |
 
 ## What is closed and what is open
 
 Closed:
-- The specification (`doc/spec.rst`), the interface (`doc/interface.rst`) and
-  the review table (`doc/design_review.rst`).
+- The specification (`doc/spec.rst`), the interface (`doc/interface.rst`),
+  the review table (`doc/design_review.rst`) and the integration notes
+  (`doc/integration.rst`).
 - The full RTL, the Python reference model, and the self-checking testbench
-  with eleven runs, all passing on the RTL (`signoff run --only
-  lock,design,bench`), with 99.2% of lines and 98.7% of branches covered.
+  with eleven runs, all passing on the RTL and on both netlists (`signoff`
+  bench and gatesim), with 99.2% of lines and 98.7% of branches covered.
 - The project's own checks: the scan shift simulation through all eight
   chains, the four-state reset simulation and the layout metrics, each seen
   to fail on its bad input.
-- Synthesis, the floorplan, the power grid, scan stitching and placement at
-  the real clock, with the placed-design check.
+- The flow to GDS with the hand-off views (`make views`), and in route-1 the
+  layout, decks, logic and `func` timing checks of `signoff`.
 
-Open:
-- Mutants: 22 of 30 caught in the draw over all modules (bar 26) and 18 of 20
-  in control logic (bar 14). Five survivors change no output or need inputs
-  that the input rules forbid, and three change only timing that the
-  interface leaves free; `signoff/pending` gives each.
-- Clock tree, routing, GDS and the whole sign-off run.
+Open (each in `signoff/pending` with its figure):
+- Mode `shift` hold and removal into the `pclk` flip-flops, clock skew at the
+  ADC port registers, clock slew and electrical limits around the test clock
+  mux. The clock hooks of b49b21e move and upsize the mux and balance the
+  port registers (cts-3), but that layout has not been routed and signed off.
+- Mutants: 22 or 23 of 30 caught in the draw over all modules (bar 26) and
+  18 of 20 in control logic (bar 14). Five survivors change no output or need
+  inputs that the input rules forbid, and three change only timing that the
+  interface leaves free.
 - A blank acquisition window locks without evidence (review row 25).
-- `signoff/pending` lists every open sign-off item.
+- The locked limits plan 72,000 cells where the requirements plan about
+  36,000 (row `lock_cells`).
+- RTL freeze is not declared yet.
 
 ## Use
 
@@ -74,6 +88,9 @@ scan shift simulation and the layout metrics.
 | `make histogram-bench` | the histogram engine's unit bench |
 | `make place` | memory release, synthesis, floorplan, grid, scan and placement |
 | `make check-placed` | holds the placed design to the floorplan and scan targets |
+| `make cts`, `make groute`, `make route`, `make final` | the back-end stages, each from the saved database of the one before |
+| `make views` | the hand-off views in `build/views` (GDS, LEF, Liberty per corner, netlists, SPEF, SDC) |
+| `make signoff` | every stage to GDS, the views, the project's own checks and the whole `signoff` run |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make scan-sim`, `make reset-xcheck`, `make check-metrics` | the project's own checks, each with its bad input |
 
