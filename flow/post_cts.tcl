@@ -144,6 +144,7 @@ foreach held $::wqm_detached {
 # ratio and the repair stacked up to 66 diodes on a net, which then missed the slew limit by
 # 1.3 ns. Each input gets a buf_4 beside its pin, so that the long route ends at 0.25 um2 of
 # gate and only a few microns of wire reach the SRAM.
+estimate_parasitics -placement
 set sram_buffers 0
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
