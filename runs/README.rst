@@ -82,3 +82,13 @@ come from ``signoff`` itself on that layout.
      - not routed
      -
      - ``backend.rst``
+   * - route-2
+     - 37f8e57
+     - GDS, timing sign-off only
+     - +0.358 (sign-off)
+     - 0
+     - +0.034 func, -0.679 shift
+     - 0
+     - not run
+     -
+     - ``route-2.rst``
