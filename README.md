@@ -16,12 +16,13 @@ and two 1024x8 macros for the delay line.
 
 ## Targets and results
 
-The figures come from `signoff` on the first routed layout (run route-1,
-recorded in `runs/route-1.rst`), built from the RTL and constraints of
-commit b49b21e with earlier versions of its clock and global-route hooks,
-and from the bench and CI runs of that commit. Paths and power through the
-SRAMs rest on their typical view only, so those figures are estimates.
-The block is not signed off.
+The timing figures come from `signoff --only timing` on the second routed
+layout (run route-2, commit 37f8e57, `runs/route-2.rst`). The layout, decks,
+logic, power and IR figures come from the whole sign-off of the first routed
+layout (run route-1, `runs/route-1.rst`), built from the same RTL and
+constraints with earlier clock and global-route hooks. The picture is
+route-1's. Paths and power through the SRAMs rest on their typical view
+only, so those figures are estimates. The block is not signed off.
 
 | target | limit | result | source |
 |---|---|---|---|
