@@ -23,7 +23,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/
 	WORK_HOME=$(BUILD) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) EQ_TAPS=$(EQ_TAPS)
 
 .PHONY: release synth synth-units floorplan global-place place check-withdrawn check-placed timing-place picture \
-	cts groute route final eco timing-cts timing-final picture-final clean-flow FORCE
+	cts groute route final base-parasitics eco timing-cts timing-final picture-final clean-flow FORCE
 FORCE:
 
 # Each stage runs when the content of its inputs changes, not their dates. Its .inputs file
@@ -174,9 +174,41 @@ $(STAMPS)/final.done: $(STAMPS)/final.inputs
 	$(ORFS) do-gds
 	touch $@
 
-# scripted ECO on the routed database
-eco: final
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+# sign-off's own extraction of the flow's final database, which the ECO round reads
+BASE_SIGNOFF := $(ROOT)/build/signoff/base-parasitics
+ECO_SPEF ?= $(BASE_SIGNOFF)/parasitics
+
+base-parasitics: $(STAMPS)/base-parasitics.done
+
+$(STAMPS)/base-parasitics.inputs: $(STAMPS)/final.done FORCE
+	$(call hash_inputs,$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(ROOT)/signoff/wqm.toml \
+		$(ROOT)/design.json $(ROOT)/constraints/wqm_func.sdc $(ROOT)/constraints/wqm_shift.sdc,)
+
+$(STAMPS)/base-parasitics.done: $(STAMPS)/base-parasitics.inputs
+	signoff run $(ROOT)/signoff/wqm.toml --only parasitics -D variant=base --out $(BASE_SIGNOFF)
+	touch $@
+
+# scripted ECO on the routed database, with those parasitics, then fill, final database and
+# GDS again in the variant eco
+ECO_STAMPS := $(BUILD)/stamps/eco
+ECO_RESULTS := $(BUILD)/results/sky130hd/wqm/eco
+
+eco: $(ECO_STAMPS)/eco.done
+
+$(ECO_STAMPS)/eco.inputs: $(STAMPS)/final.done $(STAMPS)/base-parasitics.done FORCE
+	$(call hash_inputs,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ROOT)/flow/eco.tcl \
+		$(ECO_SPEF)/ss_100C_1v60.spef $(ECO_SPEF)/ff_n40C_1v95.spef $(ROOT)/constraints/wqm_shift.sdc \
+		$(FINISH_CONFIG),)
+
+$(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.inputs
+	mkdir -p $(ECO_RESULTS)
+	WQM_ECO_SPEF=$(ECO_SPEF) WQM_ECO_OUT=$(ECO_RESULTS) WQM_ECO_LOG=$(BUILD)/logs/sky130hd/wqm/base/7_eco.log \
+		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(BUILD) \
+		FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) EQ_TAPS=$(EQ_TAPS) \
+		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
 
 # slow-corner setup and fast-corner hold of later stages in mode func. Global routing reports
 # its own in the hook after it, since its stored guides give no parasitics to a new session.
@@ -189,8 +221,8 @@ timing-final: final
 		WQM_REPORT_SPEF=$(RESULTS)/6_final.spef \
 		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/report_timing.tcl RUN_LOG_NAME_STEM=6_final_timing
 
-picture-final: final
-	WQM_PICTURE_ODB=$(RESULTS)/6_final.odb WQM_PICTURE_PNG=$(BUILD)/wqm_final.png WQM_PICTURE_WIDTH=1200 \
+picture-final: eco
+	WQM_PICTURE_ODB=$(ECO_RESULTS)/6_final.odb WQM_PICTURE_PNG=$(BUILD)/wqm_final.png WQM_PICTURE_WIDTH=1200 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/picture.tcl
 
 clean-flow:
@@ -259,18 +291,22 @@ check-metrics:
 
 VIEWS := $(ROOT)/build/views
 
-views: final
+# the views are those of the layout that sign-off judges, the ECO round's
+views: eco
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
 		WQM_VIEWS=$(VIEWS) WQM_VIEW_CORNER=$$corner WQM_VIEW_SDC=$(ROOT)/constraints/wqm_func.sdc \
-			$(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+			$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(BUILD) \
+			FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) EQ_TAPS=$(EQ_TAPS) CORNERS=$$corner \
+			run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/wqm.gds
-	cp $(RESULTS)/6_final.spef $(VIEWS)/wqm.spef
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/wqm.gds
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/wqm.spef
 	cp $(ROOT)/constraints/wqm_func.sdc $(ROOT)/constraints/wqm_shift.sdc $(VIEWS)/
 
-signoff: views
+# RECORD=1 renews runs/signoff.csv from this run's figures
+signoff: views picture-final
 	$(MAKE) --no-print-directory reset-xcheck
-	$(MAKE) --no-print-directory scan-sim CHECK_ODB=$(RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory check-metrics CHECK_ODB=$(RESULTS)/6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef
-	signoff run $(ROOT)/signoff/wqm.toml --out $(ROOT)/build/signoff/wqm -j 8
+	$(MAKE) --no-print-directory scan-sim CHECK_ODB=$(ECO_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory check-metrics CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef
+	signoff run $(ROOT)/signoff/wqm.toml --out $(ROOT)/build/signoff/wqm -j 8 $(if $(RECORD),--record)

@@ -4,10 +4,14 @@ design = "design.json"
 # time-outs taken four times over, for a flat block of 42,000 cells and ten SRAMs
 patience = 4
 
+# The layout is that of the ECO round (make eco); -D variant=base judges the flow's own.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/sky130hd/wqm/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/wqm/base/6_final.odb"
-gds = "build/flow/results/sky130hd/wqm/base/6_final.gds"
+odb = "build/flow/results/sky130hd/wqm/$variant/6_final.odb"
+gds = "build/flow/results/sky130hd/wqm/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
