@@ -63,7 +63,8 @@
       "+test=blank",
       "+test=odd",
       "+test=flush",
-      "+test=regs"
+      "+test=regs",
+      "+test=scores"
     ]
   },
   "spec": "doc/spec.rst",

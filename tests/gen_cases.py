@@ -968,8 +968,42 @@ def case_regs():
     return plan
 
 
+def case_scores():
+    plan = Plan("scores", 11400, delay=1234, offset=5, phase=0, seed=22)
+    numbers = [0xD100 + k for k in range(5)]
+    sectors = plan.session(200, sector_lengths(plan.rng, 5), numbers)
+    plan.cfg = [(a, 0xFF if a == ADDR["MASK"] else d) for a, d in plan.cfg]
+
+    # sectors 2 and 3 open with a 2T mark, so the first event of each leaves one cycle after the
+    # last event of the sector before, while that sector is still judged on the other score entry
+    for k in (2, 3):
+        plan.set_bits(2 * sectors[k]["start"] - 6, np.array([1, 1, 0, 0, 0, 0, 0, 1, 1, 0, 0, 0], dtype=np.uint8))
+    res, _, _ = run_model(plan)
+    for k in (2, 3):
+        first = [e for e in res.events if e.sector == numbers[k] and e.edge][0]
+        before = [e for e in res.events if e.sector == numbers[k - 1] and e.last][0]
+        if first.cycle != before.cycle + 1:
+            raise AssertionError(f"scores: sector {numbers[k]:#x} starts at {first.cycle}, previous ends at "
+                                 f"{before.cycle}")
+
+    # each target sector pauses only if its first event is counted
+    scores = {s.number: s.score for s in res.sectors if s.evaluated}
+    plan.notes.append("scores " + ", ".join(f"{n:#x} {v}" for n, v in sorted(scores.items())))
+    plan.cfg = [(a, scores[numbers[2]] - 1 if a == ADDR["THRESHOLD"] else d) for a, d in plan.cfg]
+    retune = completion_cycle(res, numbers[2]) + 40
+    plan.write(retune, ADDR["THRESHOLD"], scores[numbers[3]] - 1, what="THRESHOLD")
+    res, _, _ = run_model(plan)
+    paused = [q.sector for q in res.pauses]
+    if numbers[2] not in paused or numbers[3] not in paused:
+        raise AssertionError(f"scores: pauses {[hex(n) for n in paused]}")
+    for k in (2, 3):
+        done = completion_cycle(res, numbers[k])
+        plan.read_regs(done + 40, ["COMPLETED_SECTOR", "COMPLETIONS", "UNEVALUATED"])
+    return plan
+
+
 CASES = [case_workload, case_hits_hold, case_reset_ch, case_reset_p, case_delay_max, case_delay_min,
-         case_rules, case_blank, case_odd, case_flush, case_regs]
+         case_rules, case_blank, case_odd, case_flush, case_regs, case_scores]
 
 
 def main():
