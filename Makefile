@@ -304,9 +304,18 @@ views: eco
 	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/wqm.spef
 	cp $(ROOT)/constraints/wqm_func.sdc $(ROOT)/constraints/wqm_shift.sdc $(VIEWS)/
 
-# RECORD=1 renews runs/signoff.csv from this run's figures
+# sign-off's extraction of the ECO layout, for the clock figures of check-metrics
+ECO_SIGNOFF := $(ROOT)/build/signoff/eco-parasitics
+
+# RECORD=1 renews runs/signoff.csv from this run's figures. Every check runs even when one
+# before it fails, and the target fails if any did.
 signoff: views picture-final
-	$(MAKE) --no-print-directory reset-xcheck
-	$(MAKE) --no-print-directory scan-sim CHECK_ODB=$(ECO_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory check-metrics CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_SPEF=$(ECO_RESULTS)/6_final.spef
-	signoff run $(ROOT)/signoff/wqm.toml --out $(ROOT)/build/signoff/wqm -j 8 $(if $(RECORD),--record)
+	status=0; \
+	$(MAKE) --no-print-directory reset-xcheck || status=1; \
+	$(MAKE) --no-print-directory scan-sim CHECK_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	signoff run $(ROOT)/signoff/wqm.toml --only parasitics --out $(ECO_SIGNOFF) && \
+	$(MAKE) --no-print-directory check-metrics CHECK_ODB=$(ECO_RESULTS)/6_final.odb \
+		CHECK_SPEF="$(ECO_SIGNOFF)/parasitics/ss_100C_1v60.spef $(ECO_SIGNOFF)/parasitics/ff_n40C_1v95.spef" \
+		|| status=1; \
+	signoff run $(ROOT)/signoff/wqm.toml --out $(ROOT)/build/signoff/wqm -j 8 $(if $(RECORD),--record) || status=1; \
+	exit $$status
