@@ -23,7 +23,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/
 	WORK_HOME=$(BUILD) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) EQ_TAPS=$(EQ_TAPS)
 
 .PHONY: release synth synth-units floorplan global-place place check-withdrawn check-placed timing-place picture \
-	cts groute route final base-parasitics eco timing-cts timing-final picture-final clean-flow FORCE
+	cts groute route final base-parasitics eco eco-parasitics eco2 timing-cts timing-final picture-final clean-flow FORCE
 FORCE:
 
 # Each stage runs when the content of its inputs changes, not their dates. Its .inputs file
@@ -196,17 +196,53 @@ ECO_RESULTS := $(BUILD)/results/sky130hd/wqm/eco
 eco: $(ECO_STAMPS)/eco.done
 
 $(ECO_STAMPS)/eco.inputs: $(STAMPS)/final.done $(STAMPS)/base-parasitics.done FORCE
-	$(call hash_inputs,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ROOT)/flow/eco.tcl \
+	$(call hash_inputs,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_common.tcl \
 		$(ECO_SPEF)/ss_100C_1v60.spef $(ECO_SPEF)/ff_n40C_1v95.spef $(ROOT)/constraints/wqm_shift.sdc \
 		$(FINISH_CONFIG),)
 
 $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.inputs
 	mkdir -p $(ECO_RESULTS)
 	WQM_ECO_SPEF=$(ECO_SPEF) WQM_ECO_OUT=$(ECO_RESULTS) WQM_ECO_LOG=$(BUILD)/logs/sky130hd/wqm/base/7_eco.log \
+		WQM_ECO_STEM=7_eco \
 		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(BUILD) \
 		FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) EQ_TAPS=$(EQ_TAPS) \
+		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+
+# sign-off's extraction of the first round's layout, and a second round on it that repeats
+# the slew pass on the extracted wires of the first round's hold buffers (variant eco2)
+ECO_SIGNOFF := $(ROOT)/build/signoff/eco-parasitics
+ECO2_RESULTS := $(BUILD)/results/sky130hd/wqm/eco2
+
+eco-parasitics: $(ECO_STAMPS)/eco-parasitics.done
+
+$(ECO_STAMPS)/eco-parasitics.inputs: $(ECO_STAMPS)/eco.done FORCE
+	$(call hash_inputs,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(ROOT)/signoff/wqm.toml \
+		$(ROOT)/design.json $(ROOT)/constraints/wqm_func.sdc $(ROOT)/constraints/wqm_shift.sdc,)
+
+$(ECO_STAMPS)/eco-parasitics.done: $(ECO_STAMPS)/eco-parasitics.inputs
+	signoff run $(ROOT)/signoff/wqm.toml --only parasitics -D variant=eco --out $(ECO_SIGNOFF)
+	touch $@
+
+eco2: $(ECO_STAMPS)/eco2.done
+
+$(ECO_STAMPS)/eco2.inputs: $(ECO_STAMPS)/eco-parasitics.done FORCE
+	$(call hash_inputs,$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(ROOT)/flow/eco_slew.tcl \
+		$(ROOT)/flow/eco_common.tcl $(ECO_SIGNOFF)/parasitics/ss_100C_1v60.spef \
+		$(ECO_SIGNOFF)/parasitics/ff_n40C_1v95.spef $(ROOT)/constraints/wqm_func.sdc $(FINISH_CONFIG),)
+
+$(ECO_STAMPS)/eco2.done: $(ECO_STAMPS)/eco2.inputs
+	mkdir -p $(ECO2_RESULTS)
+	WQM_ECO_SPEF=$(ECO_SIGNOFF)/parasitics WQM_ECO_OUT=$(ECO2_RESULTS) \
+		WQM_ECO_LOG=$(BUILD)/logs/sky130hd/wqm/eco/7_eco2.log WQM_ECO_STEM=7_eco2 \
+		$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(BUILD) \
+		FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) EQ_TAPS=$(EQ_TAPS) \
+		run RUN_SCRIPT=$(ROOT)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=7_eco2
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO2_RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(BUILD) \
+		FLOW_VARIANT=eco2 NUM_CORES=$(NUM_CORES) EQ_TAPS=$(EQ_TAPS) \
 		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
@@ -221,8 +257,8 @@ timing-final: final
 		WQM_REPORT_SPEF=$(RESULTS)/6_final.spef \
 		$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/report_timing.tcl RUN_LOG_NAME_STEM=6_final_timing
 
-picture-final: eco
-	WQM_PICTURE_ODB=$(ECO_RESULTS)/6_final.odb WQM_PICTURE_PNG=$(BUILD)/wqm_final.png WQM_PICTURE_WIDTH=1200 \
+picture-final: eco2
+	WQM_PICTURE_ODB=$(ECO2_RESULTS)/6_final.odb WQM_PICTURE_PNG=$(BUILD)/wqm_final.png WQM_PICTURE_WIDTH=1200 \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(NUM_CORES) $(ROOT)/flow/picture.tcl
 
 clean-flow:
@@ -291,31 +327,31 @@ check-metrics:
 
 VIEWS := $(ROOT)/build/views
 
-# the views are those of the layout that sign-off judges, the ECO round's
-views: eco
+# the views are those of the layout that sign-off judges, the second ECO round's
+views: eco2
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
 		WQM_VIEWS=$(VIEWS) WQM_VIEW_CORNER=$$corner WQM_VIEW_SDC=$(ROOT)/constraints/wqm_func.sdc \
 			$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(BUILD) \
-			FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) EQ_TAPS=$(EQ_TAPS) CORNERS=$$corner \
+			FLOW_VARIANT=eco2 NUM_CORES=$(NUM_CORES) EQ_TAPS=$(EQ_TAPS) CORNERS=$$corner \
 			run RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/wqm.gds
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/wqm.spef
+	cp $(ECO2_RESULTS)/6_final.gds $(VIEWS)/wqm.gds
+	cp $(ECO2_RESULTS)/6_final.spef $(VIEWS)/wqm.spef
 	cp $(ROOT)/constraints/wqm_func.sdc $(ROOT)/constraints/wqm_shift.sdc $(VIEWS)/
 
-# sign-off's extraction of the ECO layout, for the clock figures of check-metrics
-ECO_SIGNOFF := $(ROOT)/build/signoff/eco-parasitics
+# sign-off's extraction of the final layout, for the clock figures of check-metrics
+FINAL_SIGNOFF := $(ROOT)/build/signoff/final-parasitics
 
 # RECORD=1 renews runs/signoff.csv from this run's figures. Every check runs even when one
 # before it fails, and the target fails if any did.
 signoff: views picture-final
 	status=0; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
-	$(MAKE) --no-print-directory scan-sim CHECK_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
-	signoff run $(ROOT)/signoff/wqm.toml --only parasitics --out $(ECO_SIGNOFF) && \
-	$(MAKE) --no-print-directory check-metrics CHECK_ODB=$(ECO_RESULTS)/6_final.odb \
-		CHECK_SPEF="$(ECO_SIGNOFF)/parasitics/ss_100C_1v60.spef $(ECO_SIGNOFF)/parasitics/ff_n40C_1v95.spef" \
+	$(MAKE) --no-print-directory scan-sim CHECK_ODB=$(ECO2_RESULTS)/6_final.odb || status=1; \
+	signoff run $(ROOT)/signoff/wqm.toml --only parasitics --out $(FINAL_SIGNOFF) && \
+	$(MAKE) --no-print-directory check-metrics CHECK_ODB=$(ECO2_RESULTS)/6_final.odb \
+		CHECK_SPEF="$(FINAL_SIGNOFF)/parasitics/ss_100C_1v60.spef $(FINAL_SIGNOFF)/parasitics/ff_n40C_1v95.spef" \
 		|| status=1; \
 	signoff run $(ROOT)/signoff/wqm.toml --out $(ROOT)/build/signoff/wqm -j 8 $(if $(RECORD),--record) || status=1; \
 	exit $$status

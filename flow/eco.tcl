@@ -22,11 +22,8 @@ proc ::wqm_arrival { inst pin } {
   return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
 }
 
-# the database as routed
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+source $::env(WQM_FLOW)/eco_common.tcl
+set before [::wqm_snapshot]
 remove_fillers
 global_route -start_incremental
 
@@ -40,62 +37,6 @@ global_route -start_incremental
 # clusters of one leaf all gain the same stage, so they stay balanced among themselves.
 set ::wqm_clock_bar 0.20
 set ::wqm_cluster_um 60.0
-set ::wqm_dont_use $::env(DONT_USE_CELLS)
-
-proc ::wqm_usable { name } {
-  foreach pattern $::wqm_dont_use {
-    if { [string match $pattern $name] } {
-      return 0
-    }
-  }
-  return 1
-}
-
-# the masters of a family (base name and drive strength), smallest first
-proc ::wqm_family { master_name } {
-  if { ![regexp {^(.*_)(\d+)$} $master_name -> base size] } {
-    return {}
-  }
-  set sizes {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach m [$lib getMasters] {
-      set n [$m getName]
-      if { [string first $base $n] == 0 && [regexp {^\d+$} [string range $n [string length $base] end]] \
-          && [::wqm_usable $n] } {
-        set s [string range $n [string length $base] end]
-        lappend sizes [list $s $n]
-      }
-    }
-  }
-  return [lsort -integer -index 0 -unique $sizes]
-}
-
-proc ::wqm_pin_slew { iterm } {
-  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  if { $pin eq "" } {
-    return 0.0
-  }
-  return [get_property $pin slew_max]
-}
-
-proc ::wqm_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc ::wqm_sinks { net } {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isOutputSignal] } {
-      lappend sinks $iterm
-    }
-  }
-  return $sinks
-}
 
 # the clock pins of flip-flops and latches on a net: those that sign-off's clock slew counts
 proc ::wqm_register_sinks { net } {
@@ -124,22 +65,6 @@ proc ::wqm_worst_register_slew { net } {
     }
   }
   return $worst
-}
-
-proc ::wqm_worst_clock_slew { net } {
-  set worst 0.0
-  foreach iterm [::wqm_sinks $net] {
-    set slew [::wqm_pin_slew $iterm]
-    if { $slew > $worst } {
-      set worst $slew
-    }
-  }
-  return $worst
-}
-
-proc ::wqm_iterm_xy { iterm } {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
 # k-means in Manhattan distance, seeded evenly along x, for the smallest k whose clusters
@@ -353,121 +278,6 @@ utl::info FLW 960 [format "pclk flip-flops %.3f ns after the clk_ch mean of %.3f
   [expr { $pclk_sum / $pclk_count - $clk_ch_mean }] $clk_ch_mean [$old_feed getName] [$best getName] $target]
 
 # data slew and capacitance, from the SPEF
-# The round before this one called repair_design, which found no parasitics here (EST-0027)
-# and put clkbuf_1 repeaters on long nets: -0.228 ns of setup and slews up to 2.6 ns came
-# from them. Instead, every driver of a net with a pin over ::wqm_slew_bar at ss, or over
-# its capacitance limit, is sized up within its family to reach ::wqm_slew_aim by the SPEF;
-# a driver with no larger size, a macro or a delay cell, gets a buf_8 halfway to its loads
-# once the slew passes ::wqm_split_bar, and a clock net over the limit itself a clkbuf_16.
-# The bar leaves 0.15 ns of the 0.75 ns limit for the reroute.
-set ::wqm_slew_bar 0.6
-set ::wqm_slew_aim 0.5
-set ::wqm_split_bar 0.7
-set ::wqm_split 0
-set ::wqm_split_nets [dict create]
-
-proc ::wqm_fix_slew { round } {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set_max_transition $::wqm_slew_bar [current_design]
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set text [sta::redirect_string_end]
-  set_max_transition 0.75 [current_design]
-  set nets [dict create]
-  set kind slew
-  foreach line [split $text "\n"] {
-    if { [string match "max slew*" $line] } {
-      set kind slew
-    } elseif { [string match "max capacitance*" $line] } {
-      set kind capacitance
-    }
-    if { ![regexp {^(\S+)\s+[-\d.e]+\s+[-\d.e]+\s+(-[\d.e]+) \(VIOLATED\)} $line -> name slack] } {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if { $pin eq "" } {
-      continue
-    }
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    dict set nets [$net getName] [list $net $kind]
-  }
-  set sized 0
-  set split 0
-  dict for {name entry} $nets {
-    lassign $entry net kind
-    set driver [::wqm_driver $net]
-    if { $driver eq "NULL" } {
-      utl::warn FLW 967 "$name misses its $kind limit and is driven by a port"
-      continue
-    }
-    set worst [::wqm_worst_clock_slew $net]
-    # A clock net is left to the clock section above unless it breaks the limit itself.
-    set clock [expr { [$net getSigType] eq "CLOCK" }]
-    if { $clock && $kind eq "slew" && $worst <= 0.75 } {
-      continue
-    }
-    # A net split in an earlier round keeps the SPEF of its old wire, so its slew here
-    # says nothing new.
-    if { [dict exists $::wqm_split_nets $name] } {
-      continue
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    set family [::wqm_family $master]
-    set size 0
-    regexp {_(\d+)$} $master -> size
-    set factor [expr { $kind eq "slew" ? $worst / $::wqm_slew_aim : 2.0 }]
-    set choice ""
-    foreach entry $family {
-      lassign $entry s n
-      if { $s > $size && $s >= $size * $factor } {
-        set choice $n
-        break
-      }
-    }
-    if { $choice eq "" && [llength $family] > 0 && [lindex $family end 0] > $size } {
-      set choice [lindex $family end 1]
-    }
-    if { $clock } {
-      set choice ""
-    }
-    if { $choice ne "" } {
-      $inst swapMaster [[ord::get_db] findMaster $choice]
-      incr sized
-      utl::info FLW 968 [format "round %d: %s (%s, %.3f ns) driver %s %s -> %s" $round $name $kind $worst \
-        [$inst getName] $master $choice]
-      continue
-    }
-    # A buffer costs a stage of delay, so it goes only where the slew nears the limit.
-    if { $worst <= $::wqm_split_bar } {
-      continue
-    }
-    set pins {}
-    set sx 0
-    set sy 0
-    foreach iterm [::wqm_sinks $net] {
-      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      lassign [::wqm_iterm_xy $iterm] x y
-      incr sx $x
-      incr sy $y
-    }
-    set n [llength [::wqm_sinks $net]]
-    lassign [::wqm_iterm_xy $driver] dx dy
-    set mx [expr { ($dx + $sx / $n) / 2.0 / $dbu }]
-    set my [expr { ($dy + $sy / $n) / 2.0 / $dbu }]
-    incr ::wqm_split
-    dict set ::wqm_split_nets $name 1
-    set buffer [expr { $clock ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_8" }]
-    insert_buffer -buffer_cell $buffer -net [get_nets [$net getName]] -load_pins $pins \
-      -location [list $mx $my] -buffer_name wqm_eco_slew_$::wqm_split -net_name wqm_eco_slew_net_$::wqm_split
-    incr split
-    utl::info FLW 969 [format "round %d: %s (%s, %.3f ns) driver %s %s has no larger size: %s at (%.1f, %.1f)" \
-      $round $name $kind $worst [$inst getName] $master $buffer $mx $my]
-  }
-  utl::info FLW 970 "round $round: [dict size $nets] nets over, $sized drivers sized up, $split buffers inserted"
-}
-
 ::wqm_fix_slew 1
 ::wqm_fix_slew 2
 
@@ -479,91 +289,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# Only new and resized cells may move, or routed neighbours lose their pin access.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] \
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# nets changed: those of new, moved or resized cells, and the feed
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if { [dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      lappend touched $net
-    }
-  }
-}
-set touched [lsort -unique $touched]
-utl::info FLW 961 "[llength $touched] nets changed"
-global_route -end_incremental
-
-# Rerouting only the changed nets left pins of untouched flip-flops beside them without
-# access (DRT-1231, a new one at each attempt), so every signal wire is routed again from
-# the kept guides.
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -verbose 1]
-# A pin that the router finds no access to (DRT-1231, named only in the log) loses its
-# instance's wires, and the route runs again.
-proc ::wqm_route { args } {
-  foreach attempt {1 2 3 4} {
-    if { ![catch { detailed_route {*}$args } message] } {
-      return
-    }
-    set log [open $::env(WQM_ECO_LOG)]
-    set names [regexp -all -inline {DRT-1231\] Pin (\S+)/\S+ does not have access point} [read $log]]
-    close $log
-    if { $names eq {} } {
-      error $message
-    }
-    set name [lindex $names end]
-    set inst [[ord::get_db_block] findInst $name]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    utl::warn FLW 962 "no access to a pin of $name, the wires of its nets are routed again"
-  }
-  error "detailed routing found no pin access after four attempts"
-}
-
-::wqm_route {*}$route_args
-
-# Rerouted long nets can break the antenna rule again, so repair and route until they do not.
-# With detailed routing as its source, repair wants one iteration a round (GRT-0121); three
-# rounds of five had left one net in the round before this one.
-foreach round {1 2 3 4 5} {
-  if { ![check_antennas] } {
-    break
-  }
-  repair_antennas -iterations 1 -ratio_margin 30
-  ::wqm_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-write_db $::env(WQM_ECO_OUT)/5_route.odb
+::wqm_finish $before $touched

@@ -4,9 +4,10 @@ design = "design.json"
 # time-outs taken four times over, for a flat block of 42,000 cells and ten SRAMs
 patience = 4
 
-# The layout is that of the ECO round (make eco); -D variant=base judges the flow's own.
+# The layout is that of the second ECO round (make eco2); -D variant=eco judges the first
+# round's, and -D variant=base the flow's own.
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/flow/results/sky130hd/wqm/base/1_2_yosys.v"
