@@ -223,6 +223,41 @@ proc ::wqm_snapshot { } {
   return $before
 }
 
+# Hold repair puts its delay cell beside the driver, so a far load hangs on the delay cell's
+# weak output: the first round's hold buffers gave 0.98 ns of slew at ss that way. Each new
+# delay cell moves to the centre of its loads, and the strong driver takes the long wire.
+proc ::wqm_hold_buffers_to_loads { before } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { [dict exists $before [$inst getName]] \
+        || ![string match sky130_fd_sc_hd__dlygate* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set sinks [::wqm_sinks $net]
+    if { $sinks eq {} } {
+      continue
+    }
+    set sx 0
+    set sy 0
+    foreach iterm $sinks {
+      lassign [::wqm_iterm_xy $iterm] x y
+      incr sx $x
+      incr sy $y
+    }
+    set cx [expr { $sx / [llength $sinks] }]
+    set cy [expr { $sy / [llength $sinks] }]
+    lassign [$inst getLocation] x y
+    if { abs($cx - $x) + abs($cy - $y) > 20 * $dbu } {
+      $inst setLocation $cx $cy
+      incr moved
+    }
+  }
+  utl::info FLW 971 "$moved hold buffers moved to their loads"
+}
+
 # legalise the new and resized cells, route the block again, repair antennas, fill and write
 proc ::wqm_finish { before touched } {
   set block [ord::get_db_block]

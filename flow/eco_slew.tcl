@@ -28,6 +28,7 @@ global_route -start_incremental
 
 # Sizing up a driver shortens its paths, so hold is repaired again with a small margin.
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+::wqm_hold_buffers_to_loads $before
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
