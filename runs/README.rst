@@ -7,7 +7,7 @@ worst hold slack, both in ns. Before routing they rest on estimated
 parasitics and on the SRAMs' typical view, so they are estimates. The
 back-end runs before b49b21e were made with earlier versions of the clock
 and global-route hooks than that commit holds; route-1's sign-off figures
-come from ``signoff`` itself on that layout.
+come from ``signoff`` itself on that layout, as do those of the ECO and release runs.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,43 @@ come from ``signoff`` itself on that layout.
      - not run
      -
      - ``route-2.rst``
+   * - eco-3
+     - before 40118a3
+     - ECO on route-2, GDS and sign-off
+     - +0.462 (sign-off)
+     - 0
+     - -0.120 func at tt
+     - 0
+     - 0
+     -
+     - ``eco.rst``
+   * - eco-4
+     - before 40118a3
+     - ECO on route-2, GDS and sign-off
+     - -0.228 (sign-off), 9 endpoints
+     - not kept
+     - met in both modes
+     - 0
+     - not kept
+     -
+     - ``eco.rst``
+   * - release-1
+     - 40118a3, 34ee8e3
+     - clean checkout to GDS, first ECO round, whole sign-off
+     - +0.429 (sign-off)
+     - 0
+     - +0.016 (ff, both modes)
+     - 0
+     - 0
+     - 451,114 um2 of cells, 51.34%
+     - ``eco.rst``
+   * - release-2
+     - cb9b1b3
+     - second ECO round, whole sign-off (OPEN: mutants only)
+     - +0.403 (sign-off)
+     - 0
+     - +0.028 (ff, both modes)
+     - 0
+     - 0
+     - 451,517 um2 of cells, 51.35%
+     - ``eco.rst``
