@@ -17,9 +17,11 @@ and two 1024x8 macros for the delay line.
 ## Targets and results
 
 Every figure below comes from run release-2 (`runs/eco.rst`): `make signoff
-RECORD=1` in a clean checkout of commit cb9b1b3, which built the block from
-synthesis to GDS, ran both ECO rounds on the routed database, wrote the
-hand-off views, ran the project's own checks and the whole `signoff` run.
+RECORD=1` in a clean checkout, cloned at commit 40118a3 and brought forward
+to commit cb9b1b3, where it kept the stages whose inputs had not changed.
+Between them, these targets built the block from synthesis to GDS, ran both
+ECO rounds on the routed database, wrote the hand-off views, and ran the
+project's own checks and the whole `signoff` run.
 The verdict is SIGNOFF OPEN: 27 checks pass and the mutant check is open,
 so the block is not signed off. Paths and power through the SRAMs rest on
 their typical view only, so those figures are estimates. The picture is
