@@ -8,11 +8,11 @@ ports and registers are specified in the interface document. This document
 gives what the controller's integration needs beyond them, for the layout that
 sign-off judges, which is that of the second ECO round (``make eco2``).
 
-Figures below name the run that made them. The pin tables and the committed
-views come from run closure-1, the sign-off run that the README describes. The
-clock, port-slack, power and scan figures are still those of run release-2,
-from ``make views`` and ``make check-views`` on the release-2 layout and its
-sign-off extraction, and are replaced from the release run.
+Figures below name the run that made them. All of them come from run
+closure-1: the pin tables from its final database (``scripts/pin_table.py``),
+the clock and port-slack figures from ``make check-views`` on its views and
+sign-off extraction, the clock-tree paths from its timing models, the scan
+chains from its chain report, and the drop from its ``signoff`` run.
 
 Hand-off views
 --------------
@@ -56,9 +56,11 @@ netlists and SPEF are not committed.
      - in this document
 
 The first line of each committed view says that it is generated, by which
-target, and from which run or commit. The committed copies come from run
-closure-1, whose views name commit 7e405cc, and are replaced from a later run
-as follows.
+target, and from which run or commit. The committed copies name commit 0183440, the
+last commit that changed the design or its flow. They were written by ``make
+views`` on closure-1's final layout and extraction (closure-1 ran that flow,
+since no later commit changed a layout step), and are replaced from a later
+run as follows.
 
 .. code-block:: sh
 
@@ -261,10 +263,10 @@ to every cell and macro.
 
 Static IR drop adds up across the levels. Of the specification's 3% per rail,
 the block takes 1% (18 mV at 1.8 V), which leaves 2% (36 mV) for the
-controller's grid up to the strap ends. Run release-2 measured 0.531% on
-``VDD`` and 0.510% on ``VSS``. These are estimates, because they rest on the
-SRAM power that the sign-off configuration assumes (10 mW a histogram macro
-and 5 mW a delay-line macro). They are to be refreshed from the final run.
+controller's grid up to the strap ends. Run closure-1 measured 0.531% (9.56 mV) on
+``VDD`` and 0.511% (9.19 mV) on ``VSS``, both at a histogram macro. These are
+estimates, because they rest on the SRAM power that the sign-off configuration
+assumes (10 mW a histogram macro and 5 mW a delay-line macro).
 
 Clocks and timing models
 ------------------------
@@ -275,7 +277,7 @@ at the clock pin, as in the timing models, which carry them as their clock
 tree paths. The ``clk_ch`` tree also clocks the twenty SRAM clock pins, whose
 typical view makes its range an estimate.
 
-.. list-table:: Clock arrival, release-2 layout, no OCV
+.. list-table:: Clock arrival, closure-1 layout, no OCV
    :header-rows: 1
 
    * - clock
@@ -285,24 +287,28 @@ typical view makes its range an estimate.
      - at the budgets' reference register (ns)
    * - ``clk_ch``
      - ss
-     - 4.153 to 5.588
-     - 4.928
-     - 4.926
+     - 4.004 to 5.443
+     - 4.853
+     - 4.853
    * - ``pclk``
      - ss
-     - 2.676 to 3.233
-     - 2.789
-     - 2.723
+     - 2.606 to 3.344
+     - 2.739
+     - 2.689
    * - ``clk_ch``
      - ff
-     - 1.531 to 2.067
-     - 1.832
-     - 1.832
+     - 1.499 to 2.049
+     - 1.803
+     - 1.803
    * - ``pclk``
      - ff
-     - 0.976 to 1.203
-     - 1.030
-     - 1.013
+     - 0.936 to 1.236
+     - 1.000
+     - 0.969
+
+The insertion range is the rising edge's ``min_clock_tree_path`` and
+``max_clock_tree_path`` of the timing models. The mean and the reference
+register are printed by ``make check-views``.
 
 The port budgets count from the mean clock arrival at the block's port
 registers. The block's SDC applies them from the port register whose arrival
@@ -372,15 +378,15 @@ The controller times the block as follows.
    * - corner
      - inputs (ns)
      - outputs (ns)
-     - largest cost at a port, release-2 (ns)
+     - largest cost at a port, closure-1 (ns)
    * - ss, 1.60 V, 100 C
      - 0.7
      - 0.15
-     - 0.603 (``rec_*``), 0.105 (``apb_*``)
+     - 0.622 (``rec_*``), 0.119 (``apb_*``)
    * - ff, 1.95 V, -40 C
      - 0.25
      - 0.05
-     - 0.224 (``rec_*``), 0.036 (``apb_*``)
+     - 0.227 (``rec_*``), 0.042 (``apb_*``)
 
 The cost is the difference between the block's flat slack without and with
 its 5% OCV. At the inputs it comes mostly from the clock tree, since the
@@ -393,7 +399,7 @@ of every port with flat timing of the views' netlist and SPEF under the
 block's SDC without its clock driver. Both sides run in OpenSTA on the same
 extraction, so the only difference expected is the interpolation of the
 output tables. The two must agree within 20 ps at every port. That is about
-seven times the largest difference in release-2 (2.7 ps), and well below the
+seven times the largest difference in closure-1 (2.7 ps, as in release-2), and well below the
 faults that the check is there to catch. On the release-2 layout, a driver or
 load counted twice, a budget taken from the mean arrival instead of the
 reference register, and a dropped or scaled arc each moved some port by
@@ -403,7 +409,7 @@ slow model with the setup arc of ``rec_valid`` dropped, on one with the
 clock-to-output arc of ``pause_req`` scaled by 1.2, and on an abstract with one
 pin moved to another edge.
 
-.. list-table:: Worst port slack in mode func, release-2 layout (ns)
+.. list-table:: Worst port slack in mode func, closure-1 layout (ns)
    :header-rows: 1
 
    * - ports
@@ -415,74 +421,74 @@ pin moved to another edge.
      - model against flat without OCV (ps)
    * - ``adc_*``
      - ss
-     - 3.076
-     - 2.502
-     - 1.408
-     - 0.882
+     - 2.883
+     - 2.302
+     - 1.972
+     - 1.413
      - 0.0
    * - ``rec_*``
      - ss
-     - 4.657
-     - 4.059
-     - 1.354
-     - 0.817
+     - 3.946
+     - 3.333
+     - 2.122
+     - 1.565
      - 0.0
    * - ``apb_*`` inputs
      - ss
-     - 6.843
-     - 6.321
-     - 1.354
-     - 1.027
-     - 1.0
+     - 6.673
+     - 6.304
+     - 1.974
+     - 1.613
+     - 0.5
    * - ``apb_*`` outputs
      - ss
-     - 9.646
-     - 9.542
-     - 1.203
-     - 1.140
-     - 1.2
+     - 9.363
+     - 9.244
+     - 1.116
+     - 1.057
+     - 1.0
    * - ``pause_*``
      - ss
-     - 4.697
-     - 4.605
-     - 1.334
-     - 1.266
+     - 4.554
+     - 4.455
+     - 1.403
+     - 1.332
      - 2.7
    * - ``adc_*``
      - ff
-     - 4.981
-     - 4.773
-     - 0.455
-     - 0.261
+     - 4.916
+     - 4.702
+     - 0.670
+     - 0.462
      - 0.0
    * - ``rec_*``
      - ff
-     - 6.770
-     - 6.550
-     - 0.397
-     - 0.196
+     - 6.558
+     - 6.335
+     - 0.675
+     - 0.467
      - 0.0
    * - ``apb_*`` inputs
      - ff
-     - 10.086
-     - 9.949
-     - 0.449
-     - 0.329
-     - 0.1
+     - 9.979
+     - 9.847
+     - 0.638
+     - 0.509
+     - 0.0
    * - ``apb_*`` outputs
      - ff
-     - 11.025
-     - 10.989
-     - 0.380
-     - 0.359
+     - 10.910
+     - 10.868
+     - 0.373
+     - 0.352
      - 0.7
    * - ``pause_*``
      - ff
-     - 5.927
-     - 5.897
-     - 0.413
-     - 0.391
-     - 1.5
+     - 5.828
+     - 5.792
+     - 0.439
+     - 0.416
+     - 1.4
 
 No port path passes through an SRAM, since every port is registered at its
 edge, so these figures rest on the kit's slow and fast cell views alone.
@@ -513,7 +519,7 @@ shift on ``clk_ch`` at 20 MHz with ``scan_mode`` and ``scan_en`` high. In
 ``scan_mode`` the test clock mux puts the ``pclk`` flip-flops on ``clk_ch``,
 and the clock gates open while ``scan_en`` is high.
 
-.. list-table:: Scan chains, release-2 layout
+.. list-table:: Scan chains, closure-1 layout
    :header-rows: 1
 
    * - chains
