@@ -9,7 +9,8 @@ gives what the controller's integration needs beyond them, for the layout that
 sign-off judges, which is that of the second ECO round (``make eco2``).
 
 Figures below name the run that made them. All of them come from run
-closure-1: the pin tables from its final database (``scripts/pin_table.py``),
+release-1.0, the release run that the README describes: the pin tables from its
+final database (``scripts/pin_table.py``),
 the clock and port-slack figures from ``make check-views`` on its views and
 sign-off extraction, the clock-tree paths from its timing models, the scan
 chains from its chain report, and the drop from its ``signoff`` run.
@@ -56,11 +57,9 @@ netlists and SPEF are not committed.
      - in this document
 
 The first line of each committed view says that it is generated, by which
-target, and from which run or commit. The committed copies name commit 0183440, the
-last commit that changed the design or its flow. They were written by ``make
-views`` on closure-1's final layout and extraction (closure-1 ran that flow,
-since no later commit changed a layout step), and are replaced from a later
-run as follows.
+target, and from which run or commit. The committed copies are those that run
+release-1.0 built. They name commit 0183440, the last commit that changed the
+design or its flow, and are replaced from a later run as follows.
 
 .. code-block:: sh
 
@@ -84,7 +83,7 @@ carries only the supply straps. The tables below are written by
 holds the abstract to them.
 
 .. pin tables begin
-.. written by scripts/pin_table.py from the eco2 layout, run closure-1
+.. written by scripts/pin_table.py from the eco2 layout, run release-1.0
 
 The die is 2,683.64 um wide and 1,797.92 um high. Positions are the pin centres
 along the edge, measured from the south-west corner of the die, x on the north and south edges
@@ -263,7 +262,7 @@ to every cell and macro.
 
 Static IR drop adds up across the levels. Of the specification's 3% per rail,
 the block takes 1% (18 mV at 1.8 V), which leaves 2% (36 mV) for the
-controller's grid up to the strap ends. Run closure-1 measured 0.531% (9.56 mV) on
+controller's grid up to the strap ends. Run release-1.0 measured 0.531% (9.56 mV) on
 ``VDD`` and 0.511% (9.19 mV) on ``VSS``, both at a histogram macro. These are
 estimates, because they rest on the SRAM power that the sign-off configuration
 assumes (10 mW a histogram macro and 5 mW a delay-line macro).
@@ -277,7 +276,7 @@ at the clock pin, as in the timing models, which carry them as their clock
 tree paths. The ``clk_ch`` tree also clocks the twenty SRAM clock pins, whose
 typical view makes its range an estimate.
 
-.. list-table:: Clock arrival, closure-1 layout, no OCV
+.. list-table:: Clock arrival, release-1.0 layout, no OCV
    :header-rows: 1
 
    * - clock
@@ -287,24 +286,24 @@ typical view makes its range an estimate.
      - at the budgets' reference register (ns)
    * - ``clk_ch``
      - ss
-     - 4.004 to 5.443
-     - 4.853
-     - 4.853
+     - 4.019 to 5.437
+     - 4.860
+     - 4.860
    * - ``pclk``
      - ss
-     - 2.606 to 3.344
-     - 2.739
-     - 2.689
+     - 2.647 to 3.382
+     - 2.786
+     - 2.737
    * - ``clk_ch``
      - ff
-     - 1.499 to 2.049
-     - 1.803
-     - 1.803
+     - 1.504 to 2.045
+     - 1.806
+     - 1.806
    * - ``pclk``
      - ff
-     - 0.936 to 1.236
-     - 1.000
-     - 0.969
+     - 0.954 to 1.248
+     - 1.015
+     - 0.987
 
 The insertion range is the rising edge's ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of the timing models. The mean and the reference
@@ -378,11 +377,11 @@ The controller times the block as follows.
    * - corner
      - inputs (ns)
      - outputs (ns)
-     - largest cost at a port, closure-1 (ns)
+     - largest cost at a port, release-1.0 (ns)
    * - ss, 1.60 V, 100 C
      - 0.7
      - 0.15
-     - 0.622 (``rec_*``), 0.119 (``apb_*``)
+     - 0.623 (``rec_*``), 0.118 (``apb_*``)
    * - ff, 1.95 V, -40 C
      - 0.25
      - 0.05
@@ -399,7 +398,7 @@ of every port with flat timing of the views' netlist and SPEF under the
 block's SDC without its clock driver. Both sides run in OpenSTA on the same
 extraction, so the only difference expected is the interpolation of the
 output tables. The two must agree within 20 ps at every port. That is about
-seven times the largest difference in closure-1 (2.7 ps, as in release-2), and well below the
+seven times the largest difference in release-1.0 (2.9 ps), and well below the
 faults that the check is there to catch. On the release-2 layout, a driver or
 load counted twice, a budget taken from the mean arrival instead of the
 reference register, and a dropped or scaled arc each moved some port by
@@ -409,7 +408,7 @@ slow model with the setup arc of ``rec_valid`` dropped, on one with the
 clock-to-output arc of ``pause_req`` scaled by 1.2, and on an abstract with one
 pin moved to another edge.
 
-.. list-table:: Worst port slack in mode func, closure-1 layout (ns)
+.. list-table:: Worst port slack in mode func, release-1.0 layout (ns)
    :header-rows: 1
 
    * - ports
@@ -421,74 +420,74 @@ pin moved to another edge.
      - model against flat without OCV (ps)
    * - ``adc_*``
      - ss
-     - 2.883
-     - 2.302
-     - 1.972
-     - 1.413
+     - 2.895
+     - 2.313
+     - 1.975
+     - 1.407
      - 0.0
    * - ``rec_*``
      - ss
-     - 3.946
-     - 3.333
-     - 2.122
-     - 1.565
+     - 3.935
+     - 3.321
+     - 2.134
+     - 1.577
      - 0.0
    * - ``apb_*`` inputs
      - ss
-     - 6.673
-     - 6.304
-     - 1.974
-     - 1.613
+     - 6.664
+     - 6.290
+     - 1.946
+     - 1.582
      - 0.5
    * - ``apb_*`` outputs
      - ss
-     - 9.363
-     - 9.244
-     - 1.116
-     - 1.057
-     - 1.0
+     - 9.381
+     - 9.263
+     - 1.112
+     - 1.053
+     - 0.7
    * - ``pause_*``
      - ss
-     - 4.554
-     - 4.455
-     - 1.403
-     - 1.332
-     - 2.7
+     - 4.549
+     - 4.450
+     - 1.394
+     - 1.323
+     - 2.9
    * - ``adc_*``
      - ff
-     - 4.916
-     - 4.702
-     - 0.670
-     - 0.462
+     - 4.920
+     - 4.704
+     - 0.666
+     - 0.458
      - 0.0
    * - ``rec_*``
      - ff
-     - 6.558
-     - 6.335
-     - 0.675
-     - 0.467
+     - 6.553
+     - 6.330
+     - 0.680
+     - 0.472
      - 0.0
    * - ``apb_*`` inputs
      - ff
-     - 9.979
-     - 9.847
-     - 0.638
-     - 0.509
-     - 0.0
+     - 9.973
+     - 9.840
+     - 0.631
+     - 0.500
+     - 0.1
    * - ``apb_*`` outputs
      - ff
-     - 10.910
-     - 10.868
-     - 0.373
-     - 0.352
-     - 0.7
+     - 10.918
+     - 10.876
+     - 0.369
+     - 0.348
+     - 0.5
    * - ``pause_*``
      - ff
-     - 5.828
-     - 5.792
-     - 0.439
-     - 0.416
-     - 1.4
+     - 5.826
+     - 5.790
+     - 0.436
+     - 0.412
+     - 1.5
 
 No port path passes through an SRAM, since every port is registered at its
 edge, so these figures rest on the kit's slow and fast cell views alone.
@@ -519,7 +518,7 @@ shift on ``clk_ch`` at 20 MHz with ``scan_mode`` and ``scan_en`` high. In
 ``scan_mode`` the test clock mux puts the ``pclk`` flip-flops on ``clk_ch``,
 and the clock gates open while ``scan_en`` is high.
 
-.. list-table:: Scan chains, closure-1 layout
+.. list-table:: Scan chains, release-1.0 layout
    :header-rows: 1
 
    * - chains
