@@ -192,3 +192,23 @@ come from ``signoff`` itself on that layout, as do those of the ECO and release 
      - 0
      - 455,501 um2 of cells, 51.44%
      - ``closure.rst``
+   * - drt4 (T4)
+     - 3209009 with the boundary nets and ``check_drc`` in ``flow/eco_common.tcl``
+     - first ECO round on closure-1, changed and boundary nets routed, ``check_drc``
+     - +0.763 (flow extraction)
+     - 0
+     - +0.119
+     - 0
+     - 0 (``check_drc``)
+     -
+     - ``closure.rst``
+   * - release-1.0
+     - 3209009 (release 5f1bd28)
+     - fresh clone to GDS, both ECO rounds, whole sign-off (OPEN: mutants only)
+     - +0.601 (sign-off)
+     - 0
+     - +0.104 (ff, mode ``shift``)
+     - 0
+     - 0
+     - 455,462 um2 of cells, 51.43%
+     - ``release.rst``
