@@ -7,8 +7,10 @@ the test clock mux feed by 1.5 ns, repaired hold in mode ``shift`` with 268 buff
 sized up 141 drivers of nets with slow edges, and then destroyed every signal wire and
 routed the block again for 35 minutes, because an incremental route had stopped on
 ``DRT-1231``. The runs below move each of those fixes to the stage that causes it, and
-leave the ECO rounds the last violations. Routing those incrementally did not converge,
-so the rounds still route every signal wire again.
+leave the ECO rounds the last violations. Routing those incrementally seemed not to
+converge in trial drt3, so closure-1 still routed every signal wire again in both rounds.
+Trial drt4 later found that drt3's count of violations was stale, and routed the first
+round incrementally with none (below).
 
 Trials x1 to x5 ran the tree and global-route stages alone from the placement of the
 working build, with four threads, each in a variant of its own. Trials drt1 to drt3
@@ -148,12 +150,78 @@ to six times. Trial drt3 needed four attempts and named five ``RESET_B`` pins in
     [INFO DRT-0199]   Number of violations = 6278.
 
 It stayed at 6,278 (5,401 shorts, 865 spacing, 11 cut shorts, one minimum hole) through
-64 iterations and three antenna rounds, and the round took 44 minutes in all. The
-shorts pair a changed net with an unchanged one (``u_delay_line.read_filled`` against
-``net14628``, a clock leaf that the round split, on met3), whose wires the router keeps
-fixed. An incremental route therefore did not converge here, and both ECO rounds keep
-release-2's way: every signal wire is routed again from the kept guides. The pin-access
-retry stays for the antenna rounds, whose routes extend nets that keep their wires.
+64 iterations and three antenna rounds, and the round took 44 minutes in all. The count
+was read then as shorts between changed and unchanged nets, and both ECO rounds of
+closure-1 kept release-2's way: every signal wire is routed again from the kept guides.
+That reading was wrong, as trial drt4 showed.
+
+Trial drt4
+~~~~~~~~~~
+
+Trial drt4 ran the first ECO round on copies of closure-1's routed database and its
+sign-off extraction, with four threads. ``drt::check_drc`` over the whole database that
+drt3 wrote finds one marker, a li1 spacing marker inside net ``_22156_`` that the flow's
+own route already has. The first short of drt3's report (``net10386`` against
+``net13031`` on met2) is not in the layout: there the two wires lie 0.32 um apart. From
+iteration 6 on, each of drt3's iterations took no time, so no worker ran, and the count
+of 6,278 was the markers of the attempts that DRT-1231 had stopped, carried into the retry
+in the same session. A repeat of drt3's way on closure-1 (trial T5) froze at 4,229 the same
+way, while ``check_drc`` found only that li1 marker in the layout it wrote. A short drawn
+into a copy of the database on purpose was found by ``check_drc``, so the check does see
+real shorts.
+
+The pins that stop the route are ``RESET_B`` of ``sdfrtp_1`` flip-flops on unchanged reset
+nets, 35 to 120 um from the nearest changed cell. Each has met1 shapes crossed by a
+boundary of the detailed router's windows (7 gcells, at offsets 0, -2 and -5 in its first
+passes), and a kept wire ends on the pin across that boundary (``group_q[0]``: pin at x
+1,590.23 to 1,593.96 um, wire end at 1,593.83 um, window boundary at 1,593.9 um). That the
+router then finds no access point inside the window is inferred from this geometry and
+the upstream router source. It was not traced in the installed version. The
+guides were not the cause. Of the 546 changed nets, 94 were new, 179 got new guides
+from the incremental global route and 273 kept theirs, no unchanged net's guides changed,
+and only two changed cells had a pin under another net's wire.
+
+The round was then run with two changes in ``::wqm_finish``. Beside the changed nets, the
+unchanged routed nets with a met1 pin across such a boundary are routed again whole (365
+nets, including all seven pins named in the trials). After the antenna rounds,
+``check_drc`` judges the written wires. The nets of any violation outside li1 and mcon are
+routed again, up to three times, and the round stops with an error if any remain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial, four threads
+     - nets routed
+     - violations by iteration
+     - first route, round
+     - result
+   * - T0, full reroute (as closure-1)
+     - every signal net
+     - 25,847 10,292 9,179 1,401 97 18 2 2 0
+     - 1,435 s, 2,466 s
+     - 0 violations
+   * - T1, changed nets only
+     - 546
+     - stopped by DRT-1231 in iteration 0
+     -
+     -
+   * - T5, drt3's way
+     - 546, then the nets of 4 named pins
+     - two attempts stopped, then frozen at 4,229
+     - 1,066 s
+     - only the li1 marker in the layout
+   * - T4, changed and boundary nets, ``check_drc``
+     - 911
+     - 5,925 720 477 33 1 1 0
+     - 476 s, 1,380 s
+     - ``check_drc``: 0 violations on the routing layers
+
+T4's antenna rounds found 6 and 3 nets (the full reroute 22 and 3). Its wire length was
+2,488,277 um against 2,487,901, and its slack after routing, from the flow's own
+extraction, was +0.763 ns setup and +0.119 ns hold against +0.702 and +0.121 for the full
+reroute. Trial drt4 did not run the second round, fill, GDS or ``signoff`` on its layout.
+The two changes enter the flow only once a whole run with them passes sign-off; until
+then the ECO rounds route every signal wire again.
 
 closure-1: the whole block from a fresh clone
 ----------------------------------------------
