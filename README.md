@@ -14,49 +14,79 @@ and two 1024x8 macros for the delay line.
 
 ![routed layout](runs/wqm_final.png)
 
+## Release 1.0
+
+Release 1.0 is commit 5f1bd28, tagged `v1.0`. Run release-1.0 (`runs/release.rst`)
+built it with one uninterrupted `make signoff RECORD=1` in a fresh clone of commit
+3209009 beside the locked limits, with an empty build folder, so that no stage was
+reused. Detailed routing does not repeat exactly, so the timing models that 3209009
+held (written from run closure-1's layout) differed from the ones that this run
+built. The run's own views were copied into the clone's `views/` after its views
+stage and before its checks, and 5f1bd28 is 3209009 with them.
+
+The run's verdict is SIGNOFF OPEN: every check passes except the mutant check,
+which is open in `signoff/pending` at 25 of 30 against a bar of 26. `signoff run
+signoff/wqm.toml --release` at 5f1bd28 on the same build then gives SIGNOFF FAIL
+(30 passed, mutants failed), since a release allows no open item. **The block is
+therefore not signed off.** The commits after 5f1bd28 change only this README, the
+run records and the integration notes.
+
+The hand-off views come from that run. `make views` writes them into `build/views`
+from the final layout (the second ECO round's) with sign-off's own extraction, one
+corner a session: GDS, LEF abstract, Liberty timing models at ss 1.60 V 100 C and ff
+1.95 V -40 C, the netlist with and without supplies, SPEF at both corners and the SDC of
+modes `func` and `shift`. The abstract and the two models are committed in `views/`,
+and `signoff` requires them to equal the ones that it rebuilds (release-1.0 passed
+`rebuilt` with the copies above). `make check-views` holds the models to flat
+timing and the abstract to the pin tables. `doc/integration.rst` gives the pins, supplies, clocks, timing models,
+reset and mode sequence, scan and memories for the controller's integration.
+
+Open at release 1.0: the mutant check (above), the blank acquisition window of review
+row 25, the full reroute in the ECO rounds, and a flow that does not repeat exactly
+from global routing on (see "What is closed and what is open").
+
 ## Targets and results
 
-Every figure below comes from run closure-1 (`runs/closure.rst`): `make
-signoff RECORD=1` in a fresh clone beside the locked limits with an empty
-build folder, started at commit b363658, brought forward to commit e5b754f
-before its first ECO round and to fbcf383 and then 7e405cc before its second,
-where it kept the stages whose inputs had not changed. Between them, these targets built the block
-from synthesis to GDS, ran both ECO rounds on the routed database, wrote
-the hand-off views, and ran the project's own checks and the whole `signoff`
-run. The verdict is SIGNOFF OPEN: 29 checks pass and the mutant check is
-open, so the block is not signed off. Paths and power through the SRAMs rest
-on their typical view only, so those figures are estimates. The picture is the closure-1 layout.
+Every figure below comes from run release-1.0 at commit 3209009 (release 5f1bd28). Paths and power
+through the SRAMs rest on their typical view only, so those figures are estimates.
+The picture is the release-1.0 layout.
 
 | target | limit | result | source |
 |---|---|---|---|
-| `clk_ch` setup, mode `func`, ss 1.60 V 100 C, 5% OCV | >= 0 at 12.5 ns | +0.631 ns (tt +3.887, ff +4.427) | `signoff` slack |
-| hold, modes `func` and `shift`, ss / tt / ff | >= 0 | +0.569 / +0.243 / +0.129 ns | `signoff` slack |
+| `clk_ch` setup, mode `func`, ss 1.60 V 100 C, 5% OCV | >= 0 at 12.5 ns | +0.601 ns (tt +3.893, ff +4.431), TNS 0 | `signoff` slack |
+| hold, modes `func` and `shift`, ss / tt / ff | >= 0 | +0.563 / +0.203 / +0.104 ns | `signoff` slack |
 | removal, skew at port registers, clock arrival at macros | `signoff` limits | pass in both modes | `signoff` slack, clocks |
 | clock slew at tt | 150 ps | 121 ps | `signoff` clocks |
 | slew, capacitance, fanout | kit and SDC limits | pass at every corner | `signoff` electrical |
 | channel rate | 160 Mb/s | 160.0 Mb/s | bench run workload (`bench_channel_mbps`) |
 | pause request after the last edge | 8 cycles | 4 cycles in every run | bench (`bench_max_pause_latency_cycles`) |
 | counter write after the edge | 5 cycles | 4.5 cycles by construction, asserted on every write | histogram unit bench |
-| size with scan | about 36,000 cells (estimate), at most 72,000 | 35,697 synthesized at `EQ_TAPS` = 9 (33,752 logic cells), 46,710 placed with the tree, repair and ECO buffers | `signoff` size |
-| outline | 3:2 at 48%, die at most 4,830,000 um2 | die 2,683.64 x 1,797.92 um (4,824,970 um2), core 2,663.4 x 1,776.2 um, 47.98% at the start, 51.44% routed | place-01, `signoff` |
+| size with scan | about 36,000 cells (estimate), at most 72,000 | 35,697 synthesized at `EQ_TAPS` = 9 (33,752 logic cells), 46,687 placed with the tree, repair and ECO buffers | `signoff` size |
+| outline | 3:2 at 48%, die at most 4,830,000 um2 | die 2,683.64 x 1,797.92 um (4,824,970 um2), core 2,663.4 x 1,776.2 um, 47.98% at the start, 51.43% routed | place-01, `signoff` |
 | scan | 8 chains within 10% | 8 chains of 792 and 793, all shifted on the final netlist | `make scan-sim`, `make check-metrics` |
 | withdrawn 512x32 in a netlist | none | none in the synthesized and the final netlist | `scripts/check_withdrawn.py` |
-| signal layers | met1 to met4 | met1 to met4, 0 router violations | `signoff` routing |
-| antennas | kit rule | pass, 3,313 diodes on 701 nets | `signoff` antenna, `make diode-report` |
-| static IR drop per rail | 3% | 0.531% on the worse rail, fed at the met5 strap ends | `signoff` ir |
-| power, workload at tt | | 147.26 mW (120.67 mW in the SRAMs) | `signoff` power |
+| signal layers | met1 to met4 | met1 to met4, 0 global-route overflow, 0 router violations | `signoff` routing |
+| antennas | kit rule | pass, 3,292 diodes on 693 nets | `signoff` antenna, `make diode-report` |
+| static IR drop per rail | 3% | 0.531% on `VDD`, 0.511% on `VSS`, fed at the met5 strap ends | `signoff` ir |
+| power, workload at tt | | 147.28 mW (120.67 mW in the SRAMs) | `signoff` power |
 | DRC, LVS | clean | 0 markers, LVS clean | `signoff` drc, lvs |
 | equivalence, gate simulation, crossings | pass | pass | `signoff` |
 | hand-off views | equal to the rebuilt ones; models within 20 ps of flat timing | equal; 31 of 31 view checks pass | `signoff` rebuilt, `make check-views` |
 | coverage | 90% of lines and branches | 99.23% of lines, 98.65% of branches | `signoff` coverage |
 | mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 18 of 20 | `signoff` mutants |
 
-The update latency (R2: five cycles) is asserted on every counter write by
-the histogram unit bench. Back-to-back hits on one counter in consecutive
-cycles cannot reach the histogram unit from the ports, since the run filter
-keeps the events of one table at least two cycles apart, so only the unit
-bench drives them (`runs/mutants.rst`). The pause-request latency (R2: eight
-cycles) is the bench's `bench_max_pause_latency_cycles`.
+The update latency (R2: five cycles) is 4.5 cycles by construction, and the
+histogram unit bench asserts it on every counter write while it drives one counter in
+consecutive cycles. Events of one table reach the histogram unit at least two cycles
+apart from the ports, because the run filter keeps edges two bits apart, so the closest
+case at the top level is one counter every second cycle. The top-level run `hits_hold`
+records a sector of 2T runs without noise, which hits one leading-edge counter 1,032
+times, each two cycles after the one before, and one trailing-edge counter 1,031 times
+(counted from the reference model's events for that run), then reads both tables in
+full and compares every counter with the model. The pause-request latency (R2: eight
+cycles) is `bench_max_pause_latency_cycles`, the latest request over all twelve runs:
+4 cycles. `scripts/check_withdrawn.py` found no withdrawn macro in release-1.0's
+synthesized netlist (35,707 instances) or its final netlist (43,405).
 
 ## RTL freeze
 
@@ -86,9 +116,12 @@ Closed:
   misses (`runs/closure.rst`).
 - The hand-off views (`make views`): abstract, timing models at ss and ff
   from sign-off's extraction, netlists, SPEF, SDC. The abstract and the
-  models are committed in `views/` from run closure-1 and held to the
-  rebuilt ones by `signoff`; `make check-views` holds the models to flat
-  timing and the abstract to the pin tables.
+  models are committed in `views/`, name commit 0183440 (the last commit of
+  the design and its flow), and equal the ones that release-1.0 rebuilt.
+  `make check-views` holds the models to flat timing and the abstract to the
+  pin tables.
+- The integration notes (`doc/integration.rst`), with pin tables, clock,
+  port-slack, scan and IR figures of release-1.0.
 - The project's own checks: the scan shift simulation through all eight
   chains, the four-state reset simulation, the layout metrics and the views
   check, each seen to fail on its bad input.
@@ -101,15 +134,23 @@ Open (the mutant check is the row in `signoff/pending`; the rest are weaknesses)
   filter and the boundary spacing keep from the margin unit
   (`runs/mutants.rst`).
 - A blank acquisition window locks without evidence (review row 25).
-- The integration notes (`doc/integration.rst`) give release-2's clock,
-  port-slack and scan figures; their pin tables are closure-1's.
-- The committed views name commit 7e405cc, the last flow commit of
-  closure-1. A rebuild at a later flow commit (0183440 added the diode
-  report) names that commit in their first line, so they must be committed
-  again from the next run before `signoff` rebuilt can pass there.
-- The ECO rounds still route every signal wire again. Routing only the
-  changed nets left thousands of violations between changed and unchanged
-  nets (trial drt3 in `runs/closure.rst`).
+- The ECO rounds still route every signal wire again. Trial drt3 seemed to
+  leave thousands of violations when only the changed nets were routed, but
+  trial drt4 found that count stale (markers of attempts stopped by
+  DRT-1231) and routed the first round of closure-1 incrementally with 0
+  violations in 23 minutes against 41, once the unchanged nets with a met1
+  pin across a router window boundary were routed too (`runs/closure.rst`).
+  That route has not yet passed a whole run, so it is not in the flow.
+- The flow does not repeat exactly. Release-1.0 repeated closure-1's logs
+  line for line up to global routing, but the guides of two nets differed,
+  and detailed routing then took another course. Its timing models differ
+  from closure-1's in about 300 entries at each corner, by up to about 50 ps,
+  so committed models pass `signoff` rebuilt only against the run that wrote
+  them.
+- The tree stage's rule for slow clock leaves works on placement
+  parasitics, so five leaves of the gated `pclk` branches still cross the
+  0.20 ns bar after routing, by up to 12 ps in release-1.0, and the first
+  ECO round splits them.
 
 ## Use
 
