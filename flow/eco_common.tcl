@@ -115,11 +115,9 @@ proc ::wqm_fix_slew { round } {
   utl::info FLW 970 "round $round: [dict size $nets] nets over, $sized drivers sized up, $split buffers inserted"
 }
 
-# Pin access finds four cell pins with no access point of their own, in the flow's route
-# and in each round alike (#stdCellPinNoAp = 4). The router reaches them when their nets
-# are routed whole, but stops with DRT-1231, naming up to two, when it extends a net that
-# still has its wires, as after an antenna repair. Every pin named in an attempt has the
-# wires of its nets removed, and the route runs again.
+# A route that extends nets which keep their wires, as after an antenna repair, can still
+# stop with DRT-1231 (see ::wqm_boundary_nets), naming up to two pins. Every pin named in an
+# attempt has the wires of its nets removed, and the route runs again.
 proc ::wqm_route { args } {
   foreach attempt {1 2 3 4 5 6} {
     set start [file size $::env(WQM_ECO_LOG)]
@@ -152,6 +150,97 @@ proc ::wqm_route { args } {
     }
   }
   detailed_route {*}$args
+}
+
+# Read back from the database, a wire that ends on a met1 pin away from its access points
+# counts as a pin connection. Where a boundary of the router's first three passes (windows
+# of 7 gcells at offsets 0, -2 and -5) separates that end from every access point, the route
+# stops with DRT-1231. Nets with a met1 pin across such a boundary are routed again whole.
+proc ::wqm_boundary_nets { } {
+  set block [ord::get_db_block]
+  set step [lindex [[$block getGCellGrid] getGridX] 1]
+  set metal [dict create]
+  set nets {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL" } {
+        continue
+      }
+      set mterm [$iterm getMTerm]
+      if { ![dict exists $metal $mterm] } {
+        set found 0
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            set layer [$box getTechLayer]
+            if { $layer ne "NULL" && [$layer getName] eq "met1" } {
+              set found 1
+            }
+          }
+        }
+        dict set metal $mterm $found
+      }
+      if { ![dict get $metal $mterm] } {
+        continue
+      }
+      set box [$iterm getBBox]
+      foreach {low high} [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] {
+        for {set line [expr { $low / $step + 1 }]} {$line * $step < $high} {incr line} {
+          if { [lsearch {0 2 5} [expr { $line % 7 }]] >= 0 } {
+            lappend nets $net
+          }
+        }
+      }
+    }
+  }
+  set nets [lsort -unique $nets]
+  utl::info FLW 977 "[llength $nets] unchanged nets with a met1 pin across a router window boundary"
+  return $nets
+}
+
+# After a route stopped by DRT-1231, the router keeps the violation markers of the stopped
+# attempt and reports them after every later pass, though the wires no longer have them.
+# The written wires are checked afresh instead, and the nets in a violation on the routing
+# layers are routed again, up to three times. Markers on li1 and mcon are left out, since
+# they lie inside the cells and the flow's own route already leaves one on li1.
+proc ::wqm_check_route { route_args } {
+  set block [ord::get_db_block]
+  set report $::env(REPORTS_DIR)/$::env(WQM_ECO_STEM)_check_drc.rpt
+  foreach attempt {1 2 3 4} {
+    drt::check_drc -output_file $report
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set count 0
+    set nets {}
+    set sources {}
+    foreach line [split $text "\n"] {
+      regexp {srcs: (.*)$} $line -> sources
+      if { [regexp {on Layer (\S+)} $line -> layer] && [lsearch {li1 mcon} $layer] < 0 } {
+        incr count
+        foreach source $sources {
+          if { [string match net:* $source] } {
+            lappend nets [string range $source 4 end]
+          }
+        }
+      }
+    }
+    utl::info FLW 978 "check_drc: $count violations on the routing layers"
+    if { $count == 0 } {
+      return
+    }
+    if { $attempt == 4 } {
+      break
+    }
+    foreach name [lsort -unique $nets] {
+      set net [$block findNet $name]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    ::wqm_route {*}$route_args
+  }
+  utl::error FLW 979 "$count violations remain on the routing layers ($report)"
 }
 
 # the cells as routed: master and location
@@ -198,7 +287,7 @@ proc ::wqm_hold_buffers_to_loads { before } {
   utl::info FLW 971 "$moved hold buffers moved to their loads"
 }
 
-# legalise the new and resized cells, route the block again, repair antennas, fill and write
+# legalise the new and resized cells, route their nets again, repair antennas, fill and write
 proc ::wqm_finish { before touched } {
   set block [ord::get_db_block]
   # Only new, moved and resized cells may move, or routed neighbours lose their pin access.
@@ -234,14 +323,14 @@ proc ::wqm_finish { before touched } {
   utl::info FLW 961 "[llength $touched] nets changed"
   global_route -end_incremental
 
-  # Routing only the changed nets left 6,278 violations (5,401 shorts between changed and
-  # unchanged nets) that 64 iterations did not reduce, so every signal wire is routed again
-  # from the kept guides.
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+  # only the changed nets and those of ::wqm_boundary_nets are routed again
+  set routed [lsort -unique [concat $touched [::wqm_boundary_nets]]]
+  foreach net $routed {
+    if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  utl::info FLW 980 "[llength $routed] nets routed again"
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/$::env(WQM_ECO_STEM)_drc.rpt \
       -output_maze $::env(RESULTS_DIR)/$::env(WQM_ECO_STEM)_maze.log -verbose 1]
@@ -258,6 +347,7 @@ proc ::wqm_finish { before touched } {
     ::wqm_route {*}$route_args
   }
   check_antennas -report_file $::env(REPORTS_DIR)/$::env(WQM_ECO_STEM)_antennas.log
+  ::wqm_check_route $route_args
 
   filler_placement $::env(FILL_CELLS)
   global_connect
