@@ -208,7 +208,15 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set port_registers [lsort -unique $port_registers]
+# sorted by name, since the order of odb handles changes from run to run
+set names {}
+foreach inst $port_registers {
+  lappend names [$inst getName]
+}
+set port_registers {}
+foreach name [lsort -unique $names] {
+  lappend port_registers [$block findInst $name]
+}
 foreach round {1 2 3 4} {
   set sum 0.0
   foreach inst $port_registers {

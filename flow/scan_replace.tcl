@@ -55,7 +55,12 @@ foreach inst [$block getInsts] {
   $sce connect $scan_en
   incr joined
 }
-foreach tie [lsort -unique $ties] {
+set names {}
+foreach tie $ties {
+  lappend names [$tie getName]
+}
+foreach name [lsort -unique $names] {
+  set tie [$block findInst $name]
   if { ![string match sky130_fd_sc_hd__conb_* [[$tie getMaster] getName]] } {
     utl::error FLW 912 "clock gate test enable driven by [$tie getName], not by a tie cell"
   }
