@@ -212,3 +212,23 @@ come from ``signoff`` itself on that layout, as do those of the ECO and release 
      - 0
      - 455,462 um2 of cells, 51.43%
      - ``release.rst``
+   * - closure-2
+     - 99d50fd
+     - fresh clone to GDS, incremental ECO rounds, whole sign-off (OPEN: mutants only)
+     - +0.616 (sign-off)
+     - 0
+     - +0.123 (ff, mode ``shift``)
+     - 0
+     - 0
+     - 455,280 um2 of cells, 51.43%
+     - ``closure.rst``
+   * - closure-2b
+     - 99d50fd
+     - fresh clone to the views, twin of closure-2
+     - equal to closure-2
+     -
+     -
+     -
+     -
+     - equal to closure-2
+     - ``closure.rst``

@@ -10,7 +10,8 @@ routed the block again for 35 minutes, because an incremental route had stopped 
 leave the ECO rounds the last violations. Routing those incrementally seemed not to
 converge in trial drt3, so closure-1 still routed every signal wire again in both rounds.
 Trial drt4 later found that drt3's count of violations was stale, and routed the first
-round incrementally with none (below).
+round incrementally with none. Since commit b8b7345 the rounds route only the changed nets
+and the pins behind DRT-1231, which run closure-2 passed (below).
 
 Trials x1 to x5 ran the tree and global-route stages alone from the placement of the
 working build, with four threads, each in a variant of its own. Trials drt1 to drt3
@@ -220,8 +221,8 @@ T4's antenna rounds found 6 and 3 nets (the full reroute 22 and 3). Its wire len
 2,488,277 um against 2,487,901, and its slack after routing, from the flow's own
 extraction, was +0.763 ns setup and +0.119 ns hold against +0.702 and +0.121 for the full
 reroute. Trial drt4 did not run the second round, fill, GDS or ``signoff`` on its layout.
-The two changes enter the flow only once a whole run with them passes sign-off; until
-then the ECO rounds route every signal wire again.
+Commit b8b7345 puts the two changes into the flow, and run closure-2 (below) judged them
+on the whole block.
 
 closure-1: the whole block from a fresh clone
 ----------------------------------------------
@@ -368,3 +369,86 @@ on 707 in release-2's final layout: 1,765 on data nets over 500 um (2,428 in rel
 1,085 on data nets of 250 to 500 um (809), 275 under 250 um (283), 106 on nets into the
 SRAM input buffers (119) and 82 on clock nets (62). ``scripts/check_withdrawn.py`` found
 no withdrawn macro in the synthesized netlist (35,707 instances) or the final one (43,407).
+
+closure-2: incremental ECO rounds and a repeatable flow
+-------------------------------------------------------
+
+Release-1.0 repeated closure-1's logs line for line up to the tree stage's hook, and then
+differed: the port-register cluster buffers of the hook came out in another order, so
+that ``clkbuf_port_114636`` of one run sat where ``clkbuf_port_114638`` of the other
+did, and their nets had each other's names. Global routing then gave other guides to two
+nets, and detailed routing took another course from there. The hook sorted its port
+registers as odb handles, whose text follows memory addresses. Commit 99d50fd sorts them,
+and the tie cells of the scan replacement, by name.
+
+Run closure-2 is ``make signoff RECORD=1`` in a fresh clone of commit 99d50fd (release 1.0
+with b8b7345 and 99d50fd) beside the locked limits, with an empty build folder and eight
+threads, from 04:13 to 06:05 (112 minutes against release-1.0's 125). Run closure-2b is
+``make views`` in a second fresh clone of the same commit, with eight threads, started 24
+minutes later. Their logs of detailed routing and of the first ECO round are equal line
+for line but for times and paths, the guides are equal, the abstract and both timing
+models are equal byte for byte, and the two GDS files differ only in their date records.
+As in release-1.0, the committed views (release-1.0's) differed from those that the run
+built, since its flow was new. Its own views were copied into its ``views/`` after its
+views stage and before its checks, and commit 8842fb9 holds them.
+
+The ECO rounds as they ran:
+
+- First round: 5 slow leaves split with 13 clock buffers, the mux feed moved (0.325 ns
+  late), 144 drivers sized up, 72 hold buffers, 565 nets changed and 363 unchanged nets
+  with a met1 pin across a window boundary, so 928 nets routed again. Violations by
+  iteration were 5,772 676 462 30 0, and two antenna rounds followed.
+  ``check_drc``: 0 violations on the routing layers. The round took 17 minutes against
+  28 in release-1.0.
+- Second round: 9 drivers sized up, one SRAM output buffered, 70 of 78 ``pclk`` port
+  registers delayed, no hold violation, 45 nets changed and 425 routed again;
+  ``check_drc``: 0. It took 12 minutes against 25.
+
+Its sign-off gave::
+
+    SIGNOFF OPEN wqm (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
+
+The project's own checks in the same target passed, each with its bad input failing:
+the reset simulation (6 of 6 outputs known), scan shift (8 of 8 chains), the layout
+metrics and the views check (31 of 31).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release-1.0 (3209009)
+     - closure-2 (99d50fd)
+   * - ECO routes
+     - every signal wire, twice
+     - 928 and 425 nets
+   * - first and second ECO round
+     - 28 and 25 minutes
+     - 17 and 12 minutes
+   * - setup, ``func``, ss / tt / ff
+     - +0.601 / +3.893 / +4.431 ns
+     - +0.616 / +3.891 / +4.431 ns
+   * - hold, both modes, ss / tt / ff
+     - +0.563 / +0.203 / +0.104 ns
+     - +0.569 / +0.234 / +0.123 ns
+   * - clock slew at tt, port skew at ss (``clk_ch`` / ``pclk``)
+     - 121 ps, 0.481 / 0.595 ns
+     - 120 ps, 0.470 / 0.621 ns
+   * - DRC, LVS, antennas, IR drop
+     - 0, clean, pass, 0.531%
+     - 0, clean, pass, 0.531%
+   * - power at tt
+     - 147.28 mW
+     - 147.27 mW
+   * - placed cells, utilization, cell area
+     - 46,687, 51.43%, 455,462 um2
+     - 46,633, 51.43%, 455,280 um2
+   * - antenna diodes in the final layout
+     - 3,292 on 693 nets
+     - 3,238 on 655 nets
+   * - repeated by a twin run
+     - no (closure-1 differed from the tree hook on)
+     - yes (closure-2b: equal guides, routes and views)
+
+Not run on closure-2: ``signoff run --release`` (the mutant check stays open, so it
+would fail as at release 1.0), and the integration notes' figures, which stay
+release-1.0's.

@@ -78,7 +78,9 @@ this run's build failed on both models (the abstract was equal). The three views
 that this run built were therefore copied into the clone's ``views/`` at 03:17:56,
 after its views stage and before its checks, and commit 5f1bd28 holds them. It
 differs from 3209009 only in those two models. Every other file that the run read
-is 3209009's.
+is 3209009's. The cause of the difference was found after the release: the tree
+stage's hook created its port-register cluster buffers in an order that followed
+memory addresses (``runs/closure.rst``, closure-2).
 
 Figures
 -------
