@@ -57,9 +57,11 @@ netlists and SPEF are not committed.
      - in this document
 
 The first line of each committed view says that it is generated, by which
-target, and from which run or commit. The committed copies are those that run
-release-1.0 built. They name commit 0183440, the last commit that changed the
-design or its flow, and are replaced from a later run as follows.
+target, and from which run or commit. Release 1.0 (tag ``v1.0``) holds the
+copies that run release-1.0 built, which name commit 0183440. Since then the
+committed copies are those of run closure-2, which name commit 99d50fd, the last
+commit that changed the design or its flow. They are replaced from a later run as
+follows.
 
 .. code-block:: sh
 
