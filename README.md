@@ -28,8 +28,7 @@ The run's verdict is SIGNOFF OPEN: every check passes except the mutant check,
 which is open in `signoff/pending` at 25 of 30 against a bar of 26. `signoff run
 signoff/wqm.toml --release` at 5f1bd28 on the same build then gives SIGNOFF FAIL
 (30 passed, mutants failed), since a release allows no open item. **The block is
-therefore not signed off.** The commits after 5f1bd28 change only this README, the
-run records and the integration notes.
+therefore not signed off.**
 
 The hand-off views come from that run. `make views` writes them into `build/views`
 from the final layout (the second ECO round's) with sign-off's own extraction, one
@@ -42,8 +41,30 @@ timing and the abstract to the pin tables. `doc/integration.rst` gives the pins,
 reset and mode sequence, scan and memories for the controller's integration.
 
 Open at release 1.0: the mutant check (above), the blank acquisition window of review
-row 25, the full reroute in the ECO rounds, and a flow that does not repeat exactly
-from global routing on (see "What is closed and what is open").
+row 25, the full reroute in the ECO rounds, and a flow that did not repeat exactly
+from the tree stage on. The last two are closed since (below).
+
+## Since release 1.0
+
+Commits b8b7345 and 99d50fd change the flow, and run closure-2 (`runs/closure.rst`)
+judged them with `make signoff RECORD=1` in a fresh clone of 99d50fd: SIGNOFF OPEN,
+29 checks passed and only the mutant check open, as at release 1.0.
+
+- The ECO rounds route only the nets that they change, and the unchanged nets with
+  a met1 pin across a window boundary of the detailed router, whose kept wires had
+  stopped the route with DRT-1231. `check_drc` then judges the written wires and
+  the nets of any violation are routed again. In closure-2 the rounds routed 928
+  and 425 nets with 0 violations in 17 and 12 minutes, against 28 and 25 for the
+  full reroute of release-1.0.
+- The tree stage's hook takes the port registers in name order. It had sorted odb
+  handles, whose order follows memory addresses, so release-1.0 and closure-1 built
+  the same tree with other buffer names and then routed differently. A twin run of
+  closure-2 (closure-2b) gave equal guides and routes and byte-equal views.
+
+Closure-2 against release-1.0: setup +0.616 ns at ss (+0.601), hold +0.123 ns at ff
+(+0.104), 0 DRC markers, LVS clean, IR drop 0.531%, 147.27 mW, 46,633 placed cells.
+The committed views are now closure-2's and name commit 99d50fd. The figures below
+and in the integration notes stay those of release 1.0.
 
 ## Targets and results
 
@@ -113,11 +134,14 @@ Closed:
   `shift` and buffers long wires, and hold keeps 0.15 ns at the tree and
   global route, so the two ECO rounds on the routed database (`make eco`,
   `make eco2`) are left the last slew, hold, port-skew and SRAM-output
-  misses (`runs/closure.rst`).
+  misses, and route only the nets that they change (`runs/closure.rst`).
+  Two runs of one commit give equal layouts and views (closure-2 and
+  closure-2b).
 - The hand-off views (`make views`): abstract, timing models at ss and ff
   from sign-off's extraction, netlists, SPEF, SDC. The abstract and the
-  models are committed in `views/`, name commit 0183440 (the last commit of
-  the design and its flow), and equal the ones that release-1.0 rebuilt.
+  models are committed in `views/`, name commit 99d50fd (the last commit of
+  the design and its flow), and equal the ones that closure-2 and its twin
+  built. Release 1.0 holds release-1.0's.
   `make check-views` holds the models to flat timing and the abstract to the
   pin tables.
 - The integration notes (`doc/integration.rst`), with pin tables, clock,
@@ -134,19 +158,11 @@ Open (the mutant check is the row in `signoff/pending`; the rest are weaknesses)
   filter and the boundary spacing keep from the margin unit
   (`runs/mutants.rst`).
 - A blank acquisition window locks without evidence (review row 25).
-- The ECO rounds still route every signal wire again. Trial drt3 seemed to
-  leave thousands of violations when only the changed nets were routed, but
-  trial drt4 found that count stale (markers of attempts stopped by
-  DRT-1231) and routed the first round of closure-1 incrementally with 0
-  violations in 23 minutes against 41, once the unchanged nets with a met1
-  pin across a router window boundary were routed too (`runs/closure.rst`).
-  That route has not yet passed a whole run, so it is not in the flow.
-- The flow does not repeat exactly. Release-1.0 repeated closure-1's logs
-  line for line up to global routing, but the guides of two nets differed,
-  and detailed routing then took another course. Its timing models differ
-  from closure-1's in about 300 entries at each corner, by up to about 50 ps,
-  so committed models pass `signoff` rebuilt only against the run that wrote
-  them.
+- The rule that picks the unchanged nets to route again in an ECO round
+  follows the detailed router's window size and offsets, as read from the
+  upstream router source and the geometry of the pins that stopped it. If a
+  later OpenROAD changes them, the retry on DRT-1231 and the `check_drc`
+  verdict still hold, but the round gets slower.
 - The tree stage's rule for slow clock leaves works on placement
   parasitics, so five leaves of the gated `pclk` branches still cross the
   0.20 ns bar after routing, by up to 12 ps in release-1.0, and the first
@@ -169,7 +185,7 @@ scan shift simulation and the layout metrics.
 | `make place` | memory release, synthesis, floorplan, grid, scan and placement |
 | `make check-placed` | holds the placed design to the floorplan and scan targets |
 | `make cts`, `make groute`, `make route`, `make final` | the back-end stages, each from the saved database of the one before |
-| `make base-parasitics`, `make eco` | sign-off's extraction of the routed layout, and the first ECO round on it (what the tree left of slow clock leaves and the mux feed, slew, hold in mode `shift`, reroute) |
+| `make base-parasitics`, `make eco` | sign-off's extraction of the routed layout, and the first ECO round on it (what the tree left of slow clock leaves and the mux feed, slew, hold in mode `shift`, routing of the changed nets) |
 | `make eco-parasitics`, `make eco2` | the same extraction of the first round's layout, and the second round (slew, SRAM outputs near their capacitance limit, port-register skew, hold in mode `func`) |
 | `make final-parasitics`, `make views` | sign-off's extraction of the final layout, and the hand-off views in `build/views` (GDS, LEF, Liberty per corner, netlists, SPEF, SDC) |
 | `make check-views` | the timing models against flat timing and the abstract against the pin tables, each with its bad input |
