@@ -151,8 +151,9 @@ Closed:
   check, each seen to fail on its bad input.
 
 Open (the mutant check is the row in `signoff/pending`; the rest are weaknesses):
-- Mutants: 25 of 30 caught over all modules in run mh-1 (bar 26); 18 of 20
-  in control logic pass their bar of 14. The five survivors change no output
+- Mutants: 25 of 30 caught over all modules in run mh-1, and again in
+  release-1.0 and closure-2 (bar 26); 18 of 20 in control logic pass their
+  bar of 14. The five survivors change no output
   that any input reaches: three drop a reset from registers that reload from
   reset-held inputs before the reset ends, and two need events that the run
   filter and the boundary spacing keep from the margin unit
