@@ -1,5 +1,163 @@
-release-1.0: the release run
-============================
+Release runs
+============
+
+release-1.0.1: the release run
+------------------------------
+
+Run release-1.0.1 is ``make signoff RECORD=1`` in a fresh clone of commit debaf80,
+beside the locked limits, with an empty build folder and eight threads. It ran without
+a stop from 07:02 to 08:42 (100 minutes). Nothing was copied into the clone: its
+working tree stayed equal to debaf80 throughout, since the views and the figures that
+the run rebuilt and recorded equal the committed ones. Its sign-off gave::
+
+    SIGNOFF OPEN wqm (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
+
+``rebuilt`` passed (3 of 3): the abstract and both timing models that the run built
+equal, byte for byte, the ones that debaf80 holds, which run closure-2 built from commit
+99d50fd (``runs/closure.rst``). ``record`` wrote 15 figures to ``runs/signoff.csv``,
+and the file stayed equal to the committed one.
+
+``signoff run signoff/wqm.toml --release --out build/signoff/wqm-release -j 8`` then
+ran in the same clone at debaf80, on the same build, from 08:42 to 09:00, and gave::
+
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    FAIL  mutants      1 of 2 items passed, 556 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL wqm (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+
+A release allows no open item, so the mutant row of ``signoff/pending`` no longer keeps
+it open. The mutant check is the only item that fails: 25 of 30 caught over all modules
+(bar 26) and 18 of 20 in control logic (bar 14), with the same five survivors as run
+mh-1 (``runs/mutants.rst``). The block is therefore not signed off.
+
+Stages
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - what it did
+   * - synthesis to placement
+     - 07:14
+     - 35,697 cells with scan (35,707 instances, none withdrawn), 8 chains of 792
+       and 793
+   * - clock tree
+     - 07:17
+     - leaf splits, long-wire buffers, hold repair in both modes and mux feed
+   * - global route
+     - 07:24
+     - 0 overflow; the guides equal closure-2's byte for byte
+   * - detailed route, fill, GDS
+     - 07:49
+     - 0 violations
+   * - sign-off extraction, first ECO round
+     - 08:05
+     - as in closure-2: 5 slow leaves split, mux feed moved, 928 nets routed
+       again, ``check_drc`` 0 (15 minutes)
+   * - extraction, second ECO round
+     - 08:16
+     - as in closure-2: 425 nets routed again, ``check_drc`` 0 (10 minutes)
+   * - final extraction, views, picture
+     - 08:18
+     - abstract, timing models at ss and ff, netlists, SPEF, SDC
+   * - project checks
+     - 08:25
+     - reset simulation 6 of 6 outputs known, scan shift 8 of 8 chains, layout
+       metrics, views 31 of 31; each bad input failed as it must
+   * - ``signoff``
+     - 08:42
+     - 29 passed, mutants open
+
+The flow repeated run closure-2 from the other clone: every flow log of the run equals
+closure-2's line for line but for paths, run times and peak memory, and the final DEF
+and the final netlist are equal byte for byte. Of the 86 figures of sign-off's report,
+85 are equal; the bench's simulation time differs (7.0 against 7.6 s).
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release-1.0.1 (debaf80)
+   * - setup, ``func``, ss / tt / ff
+     - +0.616 / +3.891 / +4.431 ns
+   * - TNS at ss
+     - 0
+   * - hold, both modes, ss / tt / ff
+     - +0.569 / +0.234 / +0.123 ns (mode ``shift``; ``func`` +0.569 / +0.238 /
+       +0.126)
+   * - clock slew at tt (limit 150 ps)
+     - 120 ps
+   * - port skew at ss, ``clk_ch`` / ``pclk`` (limits 0.5 / 0.75 ns)
+     - 0.470 / 0.621 ns
+   * - global-route overflow, router violations, DRC markers
+     - 0, 0, 0
+   * - LVS, antennas
+     - clean, pass
+   * - IR drop, ``VDD`` / ``VSS``
+     - 0.531% / 0.511%
+   * - power at tt (SRAMs)
+     - 147.27 mW (120.67)
+   * - placed cells, utilization, cell area
+     - 46,633, 51.43%, 455,280 um2
+   * - antenna diodes in the final layout (``make diode-report``)
+     - 3,238 on 655 nets (1,772 on data nets over 500 um, 105 into the SRAM
+       input buffers, 77 on clock nets)
+   * - synthesized and final netlist, withdrawn macros (``scripts/check_withdrawn.py``)
+     - 35,707 and 43,405 instances, none
+   * - coverage, lines / branches
+     - 99.23% / 98.65%
+   * - mutants, all / control
+     - 25 of 30 / 18 of 20
+   * - hand-off views
+     - equal to the rebuild, 31 of 31 view checks
+
+``runs/signoff.csv`` holds the figures that this run recorded. ``runs/wqm_final.png``
+is its final layout.
+
+The tree
+~~~~~~~~
+
+``make tree-report`` on the final database with sign-off's extraction, one corner
+and one mode a session, after the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ss 1.60 V 100 C
+     - ff 1.95 V -40 C
+   * - leaf nets, widest, worst register clock pin
+     - 791, 362 um, 0.193 ns (none over 0.20 ns)
+     - 791, 362 um, 0.086 ns
+   * - ``clk_ch`` registers, mode ``func``: insertion mean, range
+     - 5.273 ns, 4.485 to 5.834
+     - 1.957 ns, 1.652 to 2.174
+   * - ``pclk`` registers, mode ``func``
+     - 3.081 ns, 2.933 to 3.733
+     - 1.120 ns, 1.055 to 1.375
+   * - SRAM clock pins
+     - 5.315 ns, 4.399 to 5.878
+     - 1.994 ns, 1.642 to 2.193
+   * - all registers on ``clk_ch``, mode ``shift``
+     - 5.276 ns, 4.485 to 6.117
+     - 1.958 ns, 1.652 to 2.284
+
+Not run
+~~~~~~~
+
+The checks ``frozen``, ``levels``, ``faults`` and (in the first run) ``record`` had
+nothing to judge (no frozen placement, no hardened block inside, no listed fault, and a
+record run). The flow's own ``make lvs`` was not run, since it fails as installed; the
+``lvs`` check of ``signoff`` stands. The tree and diode reports and the withdrawal check
+of the final netlist ran after the sign-off, on the same build.
+
+release-1.0: the first release run
+----------------------------------
 
 Run release-1.0 is ``make signoff RECORD=1`` in a fresh clone of commit 3209009,
 beside the locked limits, with an empty build folder and eight threads. It ran
@@ -24,7 +182,7 @@ and 18 of 20 in control logic (bar 14), as in run mh-1 (``runs/mutants.rst``).
 The block is therefore not signed off.
 
 Stages
-------
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +241,7 @@ stage's hook created its port-register cluster buffers in an order that followed
 memory addresses (``runs/closure.rst``, closure-2).
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +301,7 @@ Figures
 is its final layout.
 
 The tree
---------
+~~~~~~~~
 
 ``make tree-report`` on the final database with sign-off's extraction, one corner
 and one mode a session, after the run:
@@ -171,7 +329,7 @@ and one mode a session, after the run:
      - 1.959 ns, 1.653 to 2.282
 
 Not run
--------
+~~~~~~~
 
 The checks ``frozen``, ``levels``, ``faults`` and ``record`` had nothing to judge
 (no frozen placement, no hardened block inside, no listed fault, and a record run).
