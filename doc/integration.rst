@@ -9,7 +9,7 @@ gives what the controller's integration needs beyond them, for the layout that
 sign-off judges, which is that of the second ECO round (``make eco2``).
 
 Figures below name the run that made them. All of them come from run
-release-1.0, the release run that the README describes: the pin tables from its
+release-1.0.1, the release run that the README describes: the pin tables from its
 final database (``scripts/pin_table.py``),
 the clock and port-slack figures from ``make check-views`` on its views and
 sign-off extraction, the clock-tree paths from its timing models, the scan
@@ -57,11 +57,11 @@ netlists and SPEF are not committed.
      - in this document
 
 The first line of each committed view says that it is generated, by which
-target, and from which run or commit. Release 1.0 (tag ``v1.0``) holds the
-copies that run release-1.0 built, which name commit 0183440. Since then the
-committed copies are those of run closure-2, which name commit 99d50fd, the last
-commit that changed the design or its flow. They are replaced from a later run as
-follows.
+target, and from which run or commit. The committed copies name commit 99d50fd,
+the last commit that changed the design or its flow. Runs closure-2 and
+release-1.0.1 built them byte for byte, and release 1.0.1 (tag ``v1.0.1``) holds
+them. Release 1.0 (tag ``v1.0``) holds the copies that run release-1.0 built,
+which name commit 0183440. They are replaced from a later run as follows.
 
 .. code-block:: sh
 
@@ -85,7 +85,7 @@ carries only the supply straps. The tables below are written by
 holds the abstract to them.
 
 .. pin tables begin
-.. written by scripts/pin_table.py from the eco2 layout, run release-1.0
+.. written by scripts/pin_table.py from the eco2 layout, run release-1.0.1
 
 The die is 2,683.64 um wide and 1,797.92 um high. Positions are the pin centres
 along the edge, measured from the south-west corner of the die, x on the north and south edges
@@ -264,7 +264,7 @@ to every cell and macro.
 
 Static IR drop adds up across the levels. Of the specification's 3% per rail,
 the block takes 1% (18 mV at 1.8 V), which leaves 2% (36 mV) for the
-controller's grid up to the strap ends. Run release-1.0 measured 0.531% (9.56 mV) on
+controller's grid up to the strap ends. Run release-1.0.1 measured 0.531% (9.56 mV) on
 ``VDD`` and 0.511% (9.19 mV) on ``VSS``, both at a histogram macro. These are
 estimates, because they rest on the SRAM power that the sign-off configuration
 assumes (10 mW a histogram macro and 5 mW a delay-line macro).
@@ -278,7 +278,7 @@ at the clock pin, as in the timing models, which carry them as their clock
 tree paths. The ``clk_ch`` tree also clocks the twenty SRAM clock pins, whose
 typical view makes its range an estimate.
 
-.. list-table:: Clock arrival, release-1.0 layout, no OCV
+.. list-table:: Clock arrival, release-1.0.1 layout, no OCV
    :header-rows: 1
 
    * - clock
@@ -288,24 +288,24 @@ typical view makes its range an estimate.
      - at the budgets' reference register (ns)
    * - ``clk_ch``
      - ss
-     - 4.019 to 5.437
-     - 4.860
-     - 4.860
+     - 4.027 to 5.435
+     - 4.859
+     - 4.859
    * - ``pclk``
      - ss
-     - 2.647 to 3.382
-     - 2.786
-     - 2.737
+     - 2.607 to 3.370
+     - 2.748
+     - 2.697
    * - ``clk_ch``
      - ff
-     - 1.504 to 2.045
-     - 1.806
-     - 1.806
+     - 1.505 to 2.041
+     - 1.805
+     - 1.805
    * - ``pclk``
      - ff
-     - 0.954 to 1.248
-     - 1.015
-     - 0.987
+     - 0.940 to 1.245
+     - 1.002
+     - 0.973
 
 The insertion range is the rising edge's ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of the timing models. The mean and the reference
@@ -379,11 +379,11 @@ The controller times the block as follows.
    * - corner
      - inputs (ns)
      - outputs (ns)
-     - largest cost at a port, release-1.0 (ns)
+     - largest cost at a port, release-1.0.1 (ns)
    * - ss, 1.60 V, 100 C
      - 0.7
      - 0.15
-     - 0.623 (``rec_*``), 0.118 (``apb_*``)
+     - 0.623 (``rec_*``), 0.120 (``apb_*``)
    * - ff, 1.95 V, -40 C
      - 0.25
      - 0.05
@@ -400,7 +400,7 @@ of every port with flat timing of the views' netlist and SPEF under the
 block's SDC without its clock driver. Both sides run in OpenSTA on the same
 extraction, so the only difference expected is the interpolation of the
 output tables. The two must agree within 20 ps at every port. That is about
-seven times the largest difference in release-1.0 (2.9 ps), and well below the
+seven times the largest difference in release-1.0.1 (2.9 ps), and well below the
 faults that the check is there to catch. On the release-2 layout, a driver or
 load counted twice, a budget taken from the mean arrival instead of the
 reference register, and a dropped or scaled arc each moved some port by
@@ -410,7 +410,7 @@ slow model with the setup arc of ``rec_valid`` dropped, on one with the
 clock-to-output arc of ``pause_req`` scaled by 1.2, and on an abstract with one
 pin moved to another edge.
 
-.. list-table:: Worst port slack in mode func, release-1.0 layout (ns)
+.. list-table:: Worst port slack in mode func, release-1.0.1 layout (ns)
    :header-rows: 1
 
    * - ports
@@ -422,74 +422,74 @@ pin moved to another edge.
      - model against flat without OCV (ps)
    * - ``adc_*``
      - ss
-     - 2.895
-     - 2.313
+     - 2.891
+     - 2.309
      - 1.975
-     - 1.407
+     - 1.408
      - 0.0
    * - ``rec_*``
      - ss
-     - 3.935
-     - 3.321
-     - 2.134
-     - 1.577
+     - 3.934
+     - 3.320
+     - 2.133
+     - 1.576
      - 0.0
    * - ``apb_*`` inputs
      - ss
-     - 6.664
-     - 6.290
-     - 1.946
-     - 1.582
+     - 6.692
+     - 6.323
+     - 1.996
+     - 1.634
      - 0.5
    * - ``apb_*`` outputs
      - ss
-     - 9.381
-     - 9.263
+     - 9.344
+     - 9.224
      - 1.112
-     - 1.053
+     - 1.054
      - 0.7
    * - ``pause_*``
      - ss
-     - 4.549
-     - 4.450
-     - 1.394
-     - 1.323
+     - 4.564
+     - 4.466
+     - 1.376
+     - 1.306
      - 2.9
    * - ``adc_*``
      - ff
-     - 4.920
-     - 4.704
-     - 0.666
-     - 0.458
+     - 4.918
+     - 4.703
+     - 0.665
+     - 0.457
      - 0.0
    * - ``rec_*``
      - ff
      - 6.553
-     - 6.330
-     - 0.680
-     - 0.472
+     - 6.329
+     - 0.679
+     - 0.471
      - 0.0
    * - ``apb_*`` inputs
      - ff
-     - 9.973
-     - 9.840
-     - 0.631
-     - 0.500
+     - 9.987
+     - 9.855
+     - 0.645
+     - 0.515
      - 0.1
    * - ``apb_*`` outputs
      - ff
-     - 10.918
-     - 10.876
+     - 10.905
+     - 10.863
      - 0.369
      - 0.348
-     - 0.5
+     - 0.7
    * - ``pause_*``
      - ff
-     - 5.826
-     - 5.790
-     - 0.436
-     - 0.412
-     - 1.5
+     - 5.828
+     - 5.793
+     - 0.428
+     - 0.405
+     - 1.4
 
 No port path passes through an SRAM, since every port is registered at its
 edge, so these figures rest on the kit's slow and fast cell views alone.
@@ -520,7 +520,7 @@ shift on ``clk_ch`` at 20 MHz with ``scan_mode`` and ``scan_en`` high. In
 ``scan_mode`` the test clock mux puts the ``pclk`` flip-flops on ``clk_ch``,
 and the clock gates open while ``scan_en`` is high.
 
-.. list-table:: Scan chains, release-1.0 layout
+.. list-table:: Scan chains, release-1.0.1 layout
    :header-rows: 1
 
    * - chains
