@@ -14,82 +14,83 @@ and two 1024x8 macros for the delay line.
 
 ![routed layout](runs/wqm_final.png)
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit 5f1bd28, tagged `v1.0`. Run release-1.0 (`runs/release.rst`)
-built it with one uninterrupted `make signoff RECORD=1` in a fresh clone of commit
-3209009 beside the locked limits, with an empty build folder, so that no stage was
-reused. Detailed routing does not repeat exactly, so the timing models that 3209009
-held (written from run closure-1's layout) differed from the ones that this run
-built. The run's own views were copied into the clone's `views/` after its views
-stage and before its checks, and 5f1bd28 is 3209009 with them.
+Release 1.0.1 is commit debaf80, tagged `v1.0.1`. Run release-1.0.1
+(`runs/release.rst`) built it with one uninterrupted `make signoff RECORD=1` in a
+fresh clone of debaf80 beside the locked limits, with an empty build folder, so that
+no stage was reused, and nothing was copied into the clone. The hand-off views that
+the run rebuilt equal the committed ones byte for byte, so `rebuilt` passed, and the
+figures that it recorded equal `runs/signoff.csv`.
 
 The run's verdict is SIGNOFF OPEN: every check passes except the mutant check,
 which is open in `signoff/pending` at 25 of 30 against a bar of 26. `signoff run
-signoff/wqm.toml --release` at 5f1bd28 on the same build then gives SIGNOFF FAIL
+signoff/wqm.toml --release` at debaf80 on the same build then gives SIGNOFF FAIL
 (30 passed, mutants failed), since a release allows no open item. **The block is
 therefore not signed off.**
 
-The hand-off views come from that run. `make views` writes them into `build/views`
-from the final layout (the second ECO round's) with sign-off's own extraction, one
-corner a session: GDS, LEF abstract, Liberty timing models at ss 1.60 V 100 C and ff
-1.95 V -40 C, the netlist with and without supplies, SPEF at both corners and the SDC of
-modes `func` and `shift`. The abstract and the two models are committed in `views/`,
-and `signoff` requires them to equal the ones that it rebuilds (release-1.0 passed
-`rebuilt` with the copies above). `make check-views` holds the models to flat
-timing and the abstract to the pin tables. `doc/integration.rst` gives the pins, supplies, clocks, timing models,
-reset and mode sequence, scan and memories for the controller's integration.
+The hand-off views come from the final layout (the second ECO round's). `make views`
+writes them into `build/views` with sign-off's own extraction, one corner a session:
+GDS, LEF abstract, Liberty timing models at ss 1.60 V 100 C and ff 1.95 V -40 C, the
+netlist with and without supplies, SPEF at both corners and the SDC of modes `func`
+and `shift`. The abstract and the two models are committed in `views/`. They name
+commit 99d50fd, the last commit that changed the design or its flow, and runs
+closure-2, closure-2b and release-1.0.1 built them byte for byte. `signoff` requires
+them to equal the ones that it rebuilds, and `make check-views` holds the models to
+flat timing and the abstract to the pin tables. `doc/integration.rst` gives the pins,
+supplies, clocks, timing models, reset and mode sequence, scan and memories for the
+controller's integration, with figures from release-1.0.1.
 
-Open at release 1.0: the mutant check (above), the blank acquisition window of review
-row 25, the full reroute in the ECO rounds, and a flow that did not repeat exactly
-from the tree stage on. The last two are closed since (below).
+Open at release 1.0.1: the mutant check (above), the blank acquisition window of
+review row 25, and the weaknesses listed under "What is closed and what is open".
 
-## Since release 1.0
+### Release 1.0 and what changed since
 
-Commits b8b7345 and 99d50fd change the flow, and run closure-2 (`runs/closure.rst`)
-judged them with `make signoff RECORD=1` in a fresh clone of 99d50fd: SIGNOFF OPEN,
-29 checks passed and only the mutant check open, as at release 1.0.
+Release 1.0 is commit 5f1bd28, tagged `v1.0`, and is not signed off either (SIGNOFF
+FAIL on mutants under `--release`). Its run, release-1.0 at commit 3209009, did not
+repeat the route of the run that had written the committed views, so its own views
+were copied into its clone after its views stage and before its checks, and 5f1bd28
+is 3209009 with them. Two flow changes followed, judged by run closure-2
+(`runs/closure.rst`) and repeated exactly by its twin closure-2b and by release-1.0.1:
 
 - The ECO rounds route only the nets that they change, and the unchanged nets with
   a met1 pin across a window boundary of the detailed router, whose kept wires had
   stopped the route with DRT-1231. `check_drc` then judges the written wires and
-  the nets of any violation are routed again. In closure-2 the rounds routed 928
-  and 425 nets with 0 violations in 17 and 12 minutes, against 28 and 25 for the
+  the nets of any violation are routed again. In release-1.0.1 the rounds routed 928
+  and 425 nets with 0 violations in 15 and 10 minutes, against 28 and 25 for the
   full reroute of release-1.0.
 - The tree stage's hook takes the port registers in name order. It had sorted odb
-  handles, whose order follows memory addresses, so release-1.0 and closure-1 built
-  the same tree with other buffer names and then routed differently. A twin run of
-  closure-2 (closure-2b) gave equal guides and routes and byte-equal views.
+  handles, whose order follows memory addresses, so two runs of one commit built the
+  same tree with other buffer names and then routed differently.
 
-Closure-2 against release-1.0: setup +0.616 ns at ss (+0.601), hold +0.123 ns at ff
-(+0.104), 0 DRC markers, LVS clean, IR drop 0.531%, 147.27 mW, 46,633 placed cells.
-The committed views are now closure-2's and name commit 99d50fd. The figures below
-and in the integration notes stay those of release 1.0.
+Release-1.0.1 against release-1.0: setup +0.616 ns at ss (+0.601), hold +0.123 ns at
+ff (+0.104), 46,633 placed cells (46,687), 3,238 antenna diodes (3,292); DRC, LVS, IR
+drop (0.531%) and the function checks unchanged.
 
 ## Targets and results
 
-Every figure below comes from run release-1.0 at commit 3209009 (release 5f1bd28). Paths and power
+Every figure below comes from run release-1.0.1 at commit debaf80 (release 1.0.1). Paths and power
 through the SRAMs rest on their typical view only, so those figures are estimates.
-The picture is the release-1.0 layout.
+The picture is the release-1.0.1 layout.
 
 | target | limit | result | source |
 |---|---|---|---|
-| `clk_ch` setup, mode `func`, ss 1.60 V 100 C, 5% OCV | >= 0 at 12.5 ns | +0.601 ns (tt +3.893, ff +4.431), TNS 0 | `signoff` slack |
-| hold, modes `func` and `shift`, ss / tt / ff | >= 0 | +0.563 / +0.203 / +0.104 ns | `signoff` slack |
+| `clk_ch` setup, mode `func`, ss 1.60 V 100 C, 5% OCV | >= 0 at 12.5 ns | +0.616 ns (tt +3.891, ff +4.431), TNS 0 | `signoff` slack |
+| hold, modes `func` and `shift`, ss / tt / ff | >= 0 | +0.569 / +0.234 / +0.123 ns | `signoff` slack |
 | removal, skew at port registers, clock arrival at macros | `signoff` limits | pass in both modes | `signoff` slack, clocks |
-| clock slew at tt | 150 ps | 121 ps | `signoff` clocks |
+| clock slew at tt | 150 ps | 120 ps | `signoff` clocks |
 | slew, capacitance, fanout | kit and SDC limits | pass at every corner | `signoff` electrical |
 | channel rate | 160 Mb/s | 160.0 Mb/s | bench run workload (`bench_channel_mbps`) |
 | pause request after the last edge | 8 cycles | 4 cycles in every run | bench (`bench_max_pause_latency_cycles`) |
 | counter write after the edge | 5 cycles | 4.5 cycles by construction, asserted on every write | histogram unit bench |
-| size with scan | about 36,000 cells (estimate), at most 72,000 | 35,697 synthesized at `EQ_TAPS` = 9 (33,752 logic cells), 46,687 placed with the tree, repair and ECO buffers | `signoff` size |
+| size with scan | about 36,000 cells (estimate), at most 72,000 | 35,697 synthesized at `EQ_TAPS` = 9 (33,752 logic cells), 46,633 placed with the tree, repair and ECO buffers | `signoff` size |
 | outline | 3:2 at 48%, die at most 4,830,000 um2 | die 2,683.64 x 1,797.92 um (4,824,970 um2), core 2,663.4 x 1,776.2 um, 47.98% at the start, 51.43% routed | place-01, `signoff` |
 | scan | 8 chains within 10% | 8 chains of 792 and 793, all shifted on the final netlist | `make scan-sim`, `make check-metrics` |
 | withdrawn 512x32 in a netlist | none | none in the synthesized and the final netlist | `scripts/check_withdrawn.py` |
 | signal layers | met1 to met4 | met1 to met4, 0 global-route overflow, 0 router violations | `signoff` routing |
-| antennas | kit rule | pass, 3,292 diodes on 693 nets | `signoff` antenna, `make diode-report` |
+| antennas | kit rule | pass, 3,238 diodes on 655 nets | `signoff` antenna, `make diode-report` |
 | static IR drop per rail | 3% | 0.531% on `VDD`, 0.511% on `VSS`, fed at the met5 strap ends | `signoff` ir |
-| power, workload at tt | | 147.28 mW (120.67 mW in the SRAMs) | `signoff` power |
+| power, workload at tt | | 147.27 mW (120.67 mW in the SRAMs) | `signoff` power |
 | DRC, LVS | clean | 0 markers, LVS clean | `signoff` drc, lvs |
 | equivalence, gate simulation, crossings | pass | pass | `signoff` |
 | hand-off views | equal to the rebuilt ones; models within 20 ps of flat timing | equal; 31 of 31 view checks pass | `signoff` rebuilt, `make check-views` |
@@ -106,8 +107,8 @@ times, each two cycles after the one before, and one trailing-edge counter 1,031
 (counted from the reference model's events for that run), then reads both tables in
 full and compares every counter with the model. The pause-request latency (R2: eight
 cycles) is `bench_max_pause_latency_cycles`, the latest request over all twelve runs:
-4 cycles. `scripts/check_withdrawn.py` found no withdrawn macro in release-1.0's
-synthesized netlist (35,707 instances) or its final netlist (43,405).
+4 cycles in release-1.0.1. `scripts/check_withdrawn.py` found no withdrawn macro in
+release-1.0.1's synthesized netlist (35,707 instances) or its final netlist (43,405).
 
 ## RTL freeze
 
@@ -135,24 +136,26 @@ Closed:
   global route, so the two ECO rounds on the routed database (`make eco`,
   `make eco2`) are left the last slew, hold, port-skew and SRAM-output
   misses, and route only the nets that they change (`runs/closure.rst`).
-  Two runs of one commit give equal layouts and views (closure-2 and
-  closure-2b).
+  Runs of one flow give equal layouts and views (closure-2, closure-2b
+  and release-1.0.1).
 - The hand-off views (`make views`): abstract, timing models at ss and ff
   from sign-off's extraction, netlists, SPEF, SDC. The abstract and the
   models are committed in `views/`, name commit 99d50fd (the last commit of
-  the design and its flow), and equal the ones that closure-2 and its twin
-  built. Release 1.0 holds release-1.0's.
+  the design and its flow), and equal the ones that closure-2, its twin and
+  the release run release-1.0.1 built. Release 1.0 holds release-1.0's.
   `make check-views` holds the models to flat timing and the abstract to the
   pin tables.
 - The integration notes (`doc/integration.rst`), with pin tables, clock,
-  port-slack, scan and IR figures of release-1.0.
+  port-slack, scan and IR figures of release-1.0.1.
+- Release 1.0.1 from one clean run at its commit (above); it is not signed
+  off while the mutant check is open.
 - The project's own checks: the scan shift simulation through all eight
   chains, the four-state reset simulation, the layout metrics and the views
   check, each seen to fail on its bad input.
 
 Open (the mutant check is the row in `signoff/pending`; the rest are weaknesses):
 - Mutants: 25 of 30 caught over all modules in run mh-1, and again in
-  release-1.0 and closure-2 (bar 26); 18 of 20 in control logic pass their
+  release-1.0, closure-2 and release-1.0.1 (bar 26); 18 of 20 in control logic pass their
   bar of 14. The five survivors change no output
   that any input reaches: three drop a reset from registers that reload from
   reset-held inputs before the reset ends, and two need events that the run
@@ -166,7 +169,7 @@ Open (the mutant check is the row in `signoff/pending`; the rest are weaknesses)
   verdict still hold, but the round gets slower.
 - The tree stage's rule for slow clock leaves works on placement
   parasitics, so five leaves of the gated `pclk` branches still cross the
-  0.20 ns bar after routing, by up to 12 ps in release-1.0, and the first
+  0.20 ns bar after routing, by up to 14 ps in release-1.0.1, and the first
   ECO round splits them.
 
 ## Use
