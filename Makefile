@@ -378,13 +378,14 @@ $(ECO_STAMPS)/views.inputs: $(ECO_STAMPS)/final-parasitics.done FORCE
 $(ECO_STAMPS)/views.done: $(ECO_STAMPS)/views.inputs
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)/logs
-	for corner in $(VIEW_CORNERS); do \
-		WQM_VIEWS=$(VIEWS) WQM_VIEW_CORNER=$$corner WQM_VIEW_ODB=$(ECO2_RESULTS)/6_final.odb \
+	for corner in $(VIEW_CORNERS); do for step in slews model; do \
+		WQM_VIEWS=$(VIEWS) WQM_VIEW_CORNER=$$corner WQM_VIEW_STEP=$$step WQM_VIEW_ODB=$(ECO2_RESULTS)/6_final.odb \
 			WQM_VIEW_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
 			WQM_VIEW_SPEF=$(FINAL_SPEF)/$$corner.spef WQM_VIEW_SDC=$(ROOT)/constraints/wqm_func.sdc \
 			WQM_VIEW_SOURCE="$(VIEWS_SOURCE)" \
 			openroad -no_splash -no_init -exit -threads $(VIEW_THREADS) $(ROOT)/flow/views.tcl \
-			> $(VIEWS)/logs/views_$$corner.log 2>&1 || { tail -n 20 $(VIEWS)/logs/views_$$corner.log; exit 1; }; \
+			> $(VIEWS)/logs/views_$${step}_$$corner.log 2>&1 || { tail -n 20 $(VIEWS)/logs/views_$${step}_$$corner.log; exit 1; }; \
+		done; \
 		cp $(FINAL_SPEF)/$$corner.spef $(VIEWS)/wqm_$$corner.spef; \
 	done
 	cp $(ECO2_RESULTS)/6_final.gds $(VIEWS)/wqm.gds

@@ -17,26 +17,70 @@ foreach lib $::env(WQM_VIEW_LIBS) {
 }
 read_spef $::env(WQM_VIEW_SPEF)
 
-# The input arcs start at the input of the buf_2 that the port budgets assume, and the output
-# arcs at the pins, since the controller's load is looked up in their tables. The clock ports'
-# driver belongs to the controller's tree, and write_timing_model would count it into every arc.
-# OpenSTA can take neither a driving cell nor a load off a port once set, so the session reads a
-# copy of the SDC with the drivers on the data inputs alone and without the loads.
+# A timing model must not carry the controller's drivers: the controller times its own driver
+# into each input pin, and an arc that also holds the budgets' buf_2 makes hold look better at the
+# top by that buffer's delay (up to 77 ps at ff here). So the arcs start at the pins. The clock
+# ports take an ideal edge, since their driver belongs to the controller's tree. The data inputs
+# keep the slew that the budgets' buf_2 gives at each pin, since the first gates' delays behind
+# the pins, which the scalar arcs hold, depend on it. The output arcs start at the pins, as the
+# controller's load is looked up in their tables. OpenSTA can take neither a driving cell nor a
+# load off a port once set, so each corner takes two sessions: step "slews" reads the SDC with
+# the buf_2 on the data inputs and writes the slew at each input pin as set_input_transition;
+# step "model" reads the SDC without drivers and loads, then those slews, and writes the views.
+set step $::env(WQM_VIEW_STEP)
 set file [open $::env(WQM_VIEW_SDC)]
 set sdc [read $file]
 close $file
-set drivers [regsub -all -line {^(set_driving_cell .*)\[all_inputs\]$} $sdc {\1[all_inputs -no_clocks]} sdc]
+if { $step eq "slews" } {
+  set drivers [regsub -all -line {^(set_driving_cell .*)\[all_inputs\]$} $sdc {\1[all_inputs -no_clocks]} sdc]
+} elseif { $step eq "model" } {
+  set drivers [regsub -all -line {^set_driving_cell .*$} $sdc "" sdc]
+} else {
+  error "WQM_VIEW_STEP is $step, expected slews or model"
+}
 set loads [regsub -all -line {^set_load .*$} $sdc "" sdc]
 if { $drivers != 1 || $loads != 1 } {
   error "expected one set_driving_cell on all_inputs and one set_load in $::env(WQM_VIEW_SDC)"
 }
-set model_sdc $out/logs/model_$corner.sdc
+set model_sdc $out/logs/${step}_$corner.sdc
 set file [open $model_sdc w]
 puts -nonewline $file $sdc
 close $file
 
 set ::clock_tree_built 1
 read_sdc $model_sdc
+set slews $out/logs/slews_$corner.sdc
+
+if { $step eq "slews" } {
+  set file [open $slews w]
+  puts $file "# slew of the budgets' buf_2 at each data input pin, $corner, written by flow/views.tcl"
+  set count 0
+  set names {}
+  foreach object [all_inputs -no_clocks] {
+    lappend names [get_full_name $object]
+  }
+  foreach port [lsort -dictionary $names] {
+    set object [get_ports $port]
+    foreach rf {rise fall} {
+      foreach min_max {min max} {
+        set slew [get_property $object slew_${min_max}_$rf]
+        if { ![string is double -strict $slew] || $slew <= 0 } {
+          error "no slew at input $port ($rf, $min_max): '$slew'"
+        }
+        puts $file "set_input_transition -$rf -$min_max $slew \[get_ports {$port}\]"
+      }
+    }
+    incr count
+  }
+  close $file
+  puts "slews: $count data inputs"
+  exit
+}
+
+if { ![file exists $slews] } {
+  error "no $slews: run step slews first"
+}
+read_sdc $slews
 
 # timing model of this corner alone
 write_timing_model -library_name wqm_$corner -cell_name wqm $out/wqm_$corner.lib

@@ -152,7 +152,7 @@ def test_top(ports):
     return "\n".join(lines) + "\n"
 
 
-def constraints(clocks, ports, flat, arrivals):
+def constraints(clocks, ports, flat, arrivals, driver):
     lines = []
     for clock in clocks:
         if clock["name"] == "*" or "func" not in clock.get("modes", ["func"]):
@@ -164,7 +164,9 @@ def constraints(clocks, ports, flat, arrivals):
     # With an ideal clock OpenSTA takes the pin as the internal registers' clock and subtracts the
     # model's clock tree path from every check, so the model is timed with propagated clocks.
     lines.append("set_propagated_clock [all_clocks]")
-    # the models carry the inputs' driver of the budgets, and take the outputs' load here
+    # The models start at the pins, so the test top drives the data inputs with the budgets' driver,
+    # as the controller drives them with its own, and loads the outputs here.
+    lines.append(driver)
     for port in ports:
         if "modes" not in port and "load_ff" in port:
             lines.append(f"set_load {port['load_ff'] / 1000} [all_outputs]")
@@ -217,6 +219,7 @@ def corner_timing(args, corner, clocks, ports):
     if drivers != 1:
         return [(f"flat timing at {corner}", False, f"{drivers} set_driving_cell lines on all_inputs, expected one")], []
     sdc.write_text(text)
+    driver = re.search(r"^set_driving_cell .*$", text, re.M).group(0)
     text, error = run_sta(FLAT.format(cell_lib=cell_lib, sram_libs=" ".join(args.sram_libs.split()),
                                       views=args.views, corner=corner, sdc=sdc, slacks=slacks), work, "flat")
     if error:
@@ -242,7 +245,7 @@ def corner_timing(args, corner, clocks, ports):
     top = work / "views_top.v"
     top.write_text(test_top(netlist_ports((args.views / "wqm.v").read_text())))
     text, error = run_sta(MODEL.format(cell_lib=cell_lib, model=model, top=top, slacks=slacks,
-                                       constraints=constraints(clocks, ports, flat, arrivals)), work, "model")
+                                       constraints=constraints(clocks, ports, flat, arrivals, driver)), work, "model")
     if error:
         return [(f"model timing at {corner}", False, error)], notes
     modelled = parse_slacks(text, "MODEL")
