@@ -349,8 +349,10 @@ final netlist with sign-off's extraction, under the block's constraints of
 mode ``func``. They contain:
 
 * setup and hold of every input against its clock, as scalar values that
-  include the ``buf_2`` driver of the budgets and the block's own wire behind
-  the pin,
+  start at the pin and hold the block's own wire and gates behind it, taken
+  at the slew that the budgets' ``buf_2`` gives at that pin (median 60 ps at
+  ss; up to 0.2 ns on the pins with the longest wire to their first gate,
+  and 0.41 ns on ``scan_in[3]``),
 * clock-to-output of every output, as a table over its load from the pin,
 * the earliest and latest insertion of each clock tree,
 * the input capacitance of every pin.
@@ -366,10 +368,10 @@ The controller times the block as follows.
 * Its clocks are propagated. With an ideal clock, OpenSTA takes the clock pin
   as the registers' clock and subtracts the model's clock tree path from
   every check.
-* The models already carry a ``buf_2`` and the block's wire behind each input
-  pin. An input path timed through the controller's own driver counts one
-  driver twice, which is pessimistic by at most that driver's delay into the
-  pin.
+* It times its own driver into each input pin, into the pin's capacitance in
+  the model, since the models carry no driver. The arcs are scalar, so a
+  driver whose slew at the pin is well above that of a ``buf_2`` needs the
+  extra delay of the first gate behind the pin as margin.
 * It keeps the OCV reserve below in every path through the block's pins, on
   top of its own derates.
 
@@ -394,14 +396,20 @@ its 5% OCV. At the inputs it comes mostly from the clock tree, since the
 budget counts from a register's late arrival while the capturing register is
 taken early.
 
-``make check-views`` instances each model in a test top, applies the budgets
-from the reference register's arrival, and compares the setup and hold slack
-of every port with flat timing of the views' netlist and SPEF under the
-block's SDC without its clock driver. Both sides run in OpenSTA on the same
-extraction, so the only difference expected is the interpolation of the
-output tables. The two must agree within 20 ps at every port. That is about
-seven times the largest difference in release-1.0.1 (2.9 ps), and well below the
-faults that the check is there to catch. On the release-2 layout, a driver or
+``make check-views`` instances each model in a test top, drives its data
+inputs with the budgets' ``buf_2`` as the controller drives them with its own
+driver, applies the budgets from the reference register's arrival, and
+compares the setup and hold slack of every port with flat timing of the
+views' netlist and SPEF under the block's SDC without its clock driver. Both
+sides run in OpenSTA on the same extraction, so the differences expected are
+the interpolation of the output tables and the driver's delay into the
+model's pin capacitance against the extracted net. The two must agree within
+20 ps at every port. That is about four times the largest difference in
+run views-8077f6a (4.8 ps), and well below the faults that the check is
+there to catch. The models of releases 1.0 and 1.0.1 carried the ``buf_2``
+inside their input arcs, so a controller that times its own driver counted
+a driver twice, which made input hold look better than flat timing by up to
+152 ps at ss and 42 ps at ff; the check fails on them. On the release-2 layout, a driver or
 load counted twice, a budget taken from the mean arrival instead of the
 reference register, and a dropped or scaled arc each moved some port by
 60 ps or more. The check also requires that a model's slack less the OCV
