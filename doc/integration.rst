@@ -9,7 +9,7 @@ gives what the controller's integration needs beyond them, for the layout that
 sign-off judges, which is that of the second ECO round (``make eco2``).
 
 Figures below name the run that made them. All of them come from run
-release-1.0.1, the release run that the README describes: the pin tables from its
+release-1.0.2, the release run that the README describes: the pin tables from its
 final database (``scripts/pin_table.py``),
 the clock and port-slack figures from ``make check-views`` on its views and
 sign-off extraction, the clock-tree paths from its timing models, the scan
@@ -57,11 +57,13 @@ netlists and SPEF are not committed.
      - in this document
 
 The first line of each committed view says that it is generated, by which
-target, and from which run or commit. The committed copies name commit 99d50fd,
-the last commit that changed the design or its flow. Runs closure-2 and
-release-1.0.1 built them byte for byte, and release 1.0.1 (tag ``v1.0.1``) holds
-them. Release 1.0 (tag ``v1.0``) holds the copies that run release-1.0 built,
-which name commit 0183440. They are replaced from a later run as follows.
+target, and from which run or commit. The committed copies name commit 8077f6a,
+the last commit that changed the design or its flow, and the release run
+release-1.0.2 built them byte for byte; release 1.0.2 (tag ``v1.0.2``) holds
+them. Releases 1.0 (tag ``v1.0``, commit 0183440's views) and 1.0.1 (tag
+``v1.0.1``, commit 99d50fd's) hold models that carry the budgets' ``buf_2``
+inside their input arcs (below), and are replaced by 1.0.2. The views are
+replaced from a later run as follows.
 
 .. code-block:: sh
 
@@ -85,7 +87,7 @@ carries only the supply straps. The tables below are written by
 holds the abstract to them.
 
 .. pin tables begin
-.. written by scripts/pin_table.py from the eco2 layout, run release-1.0.1
+.. written by scripts/pin_table.py from the eco2 layout, run release-1.0.2
 
 The die is 2,683.64 um wide and 1,797.92 um high. Positions are the pin centres
 along the edge, measured from the south-west corner of the die, x on the north and south edges
@@ -264,7 +266,7 @@ to every cell and macro.
 
 Static IR drop adds up across the levels. Of the specification's 3% per rail,
 the block takes 1% (18 mV at 1.8 V), which leaves 2% (36 mV) for the
-controller's grid up to the strap ends. Run release-1.0.1 measured 0.531% (9.56 mV) on
+controller's grid up to the strap ends. Run release-1.0.2 measured 0.531% (9.56 mV) on
 ``VDD`` and 0.511% (9.19 mV) on ``VSS``, both at a histogram macro. These are
 estimates, because they rest on the SRAM power that the sign-off configuration
 assumes (10 mW a histogram macro and 5 mW a delay-line macro).
@@ -278,7 +280,7 @@ at the clock pin, as in the timing models, which carry them as their clock
 tree paths. The ``clk_ch`` tree also clocks the twenty SRAM clock pins, whose
 typical view makes its range an estimate.
 
-.. list-table:: Clock arrival, release-1.0.1 layout, no OCV
+.. list-table:: Clock arrival, release-1.0.2 layout, no OCV
    :header-rows: 1
 
    * - clock
@@ -381,7 +383,7 @@ The controller times the block as follows.
    * - corner
      - inputs (ns)
      - outputs (ns)
-     - largest cost at a port, release-1.0.1 (ns)
+     - largest cost at a port, release-1.0.2 (ns)
    * - ss, 1.60 V, 100 C
      - 0.7
      - 0.15
@@ -405,7 +407,7 @@ sides run in OpenSTA on the same extraction, so the differences expected are
 the interpolation of the output tables and the driver's delay into the
 model's pin capacitance against the extracted net. The two must agree within
 20 ps at every port. That is about four times the largest difference in
-run views-8077f6a (4.8 ps), and well below the faults that the check is
+run release-1.0.2 (4.8 ps), and well below the faults that the check is
 there to catch. The models of releases 1.0 and 1.0.1 carried the ``buf_2``
 inside their input arcs, so a controller that times its own driver counted
 a driver twice, which made input hold look better than flat timing by up to
@@ -418,7 +420,7 @@ slow model with the setup arc of ``rec_valid`` dropped, on one with the
 clock-to-output arc of ``pause_req`` scaled by 1.2, and on an abstract with one
 pin moved to another edge.
 
-.. list-table:: Worst port slack in mode func, release-1.0.1 layout (ns)
+.. list-table:: Worst port slack in mode func, release-1.0.2 layout (ns)
    :header-rows: 1
 
    * - ports
@@ -430,25 +432,25 @@ pin moved to another edge.
      - model against flat without OCV (ps)
    * - ``adc_*``
      - ss
-     - 2.891
+     - 2.890
      - 2.309
-     - 1.975
+     - 1.976
      - 1.408
-     - 0.0
+     - 1.2
    * - ``rec_*``
      - ss
-     - 3.934
+     - 3.933
      - 3.320
      - 2.133
      - 1.576
-     - 0.0
+     - 3.9
    * - ``apb_*`` inputs
      - ss
-     - 6.692
+     - 6.691
      - 6.323
      - 1.996
      - 1.634
-     - 0.5
+     - 4.8
    * - ``apb_*`` outputs
      - ss
      - 9.344
@@ -469,21 +471,21 @@ pin moved to another edge.
      - 4.703
      - 0.665
      - 0.457
-     - 0.0
+     - 0.6
    * - ``rec_*``
      - ff
-     - 6.553
+     - 6.552
      - 6.329
-     - 0.679
+     - 0.680
      - 0.471
-     - 0.0
+     - 1.7
    * - ``apb_*`` inputs
      - ff
-     - 9.987
+     - 9.986
      - 9.855
      - 0.645
      - 0.515
-     - 0.1
+     - 2.0
    * - ``apb_*`` outputs
      - ff
      - 10.905
@@ -528,7 +530,7 @@ shift on ``clk_ch`` at 20 MHz with ``scan_mode`` and ``scan_en`` high. In
 ``scan_mode`` the test clock mux puts the ``pclk`` flip-flops on ``clk_ch``,
 and the clock gates open while ``scan_en`` is high.
 
-.. list-table:: Scan chains, release-1.0.1 layout
+.. list-table:: Scan chains, release-1.0.2 layout
    :header-rows: 1
 
    * - chains
