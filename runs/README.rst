@@ -242,3 +242,13 @@ come from ``signoff`` itself on that layout, as do those of the ECO and release 
      - 0
      - 455,280 um2 of cells, 51.43%
      - ``release.rst``
+   * - release-1.0.2
+     - 461322a
+     - release run with models from the pins: fresh clone to GDS and whole sign-off, nothing copied (OPEN: mutants only; ``--release`` FAIL on mutants)
+     - +0.616 (sign-off)
+     - 0
+     - +0.123 (ff, mode ``shift``)
+     - 0
+     - 0
+     - 455,280 um2 of cells, 51.43%
+     - ``release.rst``

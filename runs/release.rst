@@ -1,6 +1,40 @@
 Release runs
 ============
 
+release-1.0.2: the release run with models from the pins
+---------------------------------------------------------
+
+Commit 8077f6a writes the timing models without the budgets' ``buf_2`` on the data
+inputs (each pin keeps that buffer's slew), and ``make check-views`` drives the test
+top's data inputs with the ``buf_2``, as the controller drives them with its own
+driver. Run views-8077f6a was the views stage alone at 8077f6a on release-1.0.1's
+build (same database and extraction); under the new check release-1.0.1's models
+failed (140 of 165 checks), reading input hold up to 152.5 ps above flat timing at
+ss (``rec_sector[14]``) and 42 ps at ff, and setup below it, since they counted the
+driver twice. The new models agreed within 4.8 ps. Commit 461322a holds them.
+
+Run release-1.0.2 is ``make signoff RECORD=1`` in a fresh clone of 461322a beside
+the locked limits, with an empty build folder and eight threads, from 09:09 to 10:43
+(94 minutes), with nothing copied into the clone. Its sign-off gave::
+
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    SIGNOFF OPEN wqm (not signed off): 29 passed; open: mutants; not applicable: frozen, levels, faults, record
+
+``signoff run signoff/wqm.toml --release --out build/signoff/wqm-release -j 8`` then
+ran in the same clone at 461322a, from 10:43 to 11:00, and gave::
+
+    FAIL  mutants      1 of 2 items passed, 572 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL wqm (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
+
+The block is therefore not signed off; the mutant check (25 of 30, bar 26) is the only
+item that fails. The guides and the final DEF equal release-1.0.1's byte for byte, the
+views that the run built equal the committed ones, and ``runs/signoff.csv`` stayed
+unchanged, so every layout, timing, power and function figure of release-1.0.1 below
+holds for release-1.0.2. The project's own checks passed with each bad input failing
+(views 31 of 31, within 4.8 ps). The tree and diode reports were not run again on this
+build; their figures below are release-1.0.1's, on the equal layout.
+
 release-1.0.1: the release run
 ------------------------------
 
