@@ -14,18 +14,18 @@ and two 1024x8 macros for the delay line.
 
 ![routed layout](runs/wqm_final.png)
 
-## Release 1.0.1
+## Release 1.0.2
 
-Release 1.0.1 is commit debaf80, tagged `v1.0.1`. Run release-1.0.1
+Release 1.0.2 is commit 461322a, tagged `v1.0.2`. Run release-1.0.2
 (`runs/release.rst`) built it with one uninterrupted `make signoff RECORD=1` in a
-fresh clone of debaf80 beside the locked limits, with an empty build folder, so that
+fresh clone of 461322a beside the locked limits, with an empty build folder, so that
 no stage was reused, and nothing was copied into the clone. The hand-off views that
 the run rebuilt equal the committed ones byte for byte, so `rebuilt` passed, and the
 figures that it recorded equal `runs/signoff.csv`.
 
 The run's verdict is SIGNOFF OPEN: every check passes except the mutant check,
 which is open in `signoff/pending` at 25 of 30 against a bar of 26. `signoff run
-signoff/wqm.toml --release` at debaf80 on the same build then gives SIGNOFF FAIL
+signoff/wqm.toml --release` at 461322a on the same build then gives SIGNOFF FAIL
 (30 passed, mutants failed), since a release allows no open item. **The block is
 therefore not signed off.**
 
@@ -33,16 +33,30 @@ The hand-off views come from the final layout (the second ECO round's). `make vi
 writes them into `build/views` with sign-off's own extraction, one corner a session:
 GDS, LEF abstract, Liberty timing models at ss 1.60 V 100 C and ff 1.95 V -40 C, the
 netlist with and without supplies, SPEF at both corners and the SDC of modes `func`
-and `shift`. The abstract and the two models are committed in `views/`. They name
-commit 99d50fd, the last commit that changed the design or its flow, and runs
-closure-2, closure-2b and release-1.0.1 built them byte for byte. `signoff` requires
-them to equal the ones that it rebuilds, and `make check-views` holds the models to
-flat timing and the abstract to the pin tables. `doc/integration.rst` gives the pins,
+and `shift`. The abstract and the two models are committed in `views/` and name
+commit 8077f6a, the last commit that changed the design or its flow. `signoff`
+requires them to equal the ones that it rebuilds, and `make check-views` holds the
+models to flat timing, at a test top that drives the inputs with the budgets'
+`buf_2`, and the abstract to the pin tables. `doc/integration.rst` gives the pins,
 supplies, clocks, timing models, reset and mode sequence, scan and memories for the
-controller's integration, with figures from release-1.0.1.
+controller's integration, with figures from release-1.0.2.
 
-Open at release 1.0.1: the mutant check (above), the blank acquisition window of
+Release 1.0.2 differs from 1.0.1 only in the timing models and their check. The
+models of 1.0 and 1.0.1 carried the budgets' `buf_2` inside their input arcs, so a
+controller that times its own driver into the pins counts a driver twice: input
+hold reads up to 152 ps too well at ss and 42 ps at ff, and setup too badly. The
+models of 1.0.2 start at the pins, keep the `buf_2`'s slew at each pin, and agree
+with flat timing within 4.8 ps. Use 1.0.2's views.
+
+Open at release 1.0.2: the mutant check (above), the blank acquisition window of
 review row 25, and the weaknesses listed under "What is closed and what is open".
+
+### Release 1.0.1
+
+Release 1.0.1 is commit debaf80, tagged `v1.0.1`, and is not signed off (SIGNOFF
+FAIL on mutants under `--release`). Run release-1.0.1 built it in the same way, with
+nothing copied, and gave the same verdict; its layout is equal to release-1.0.2's
+byte for byte, and so is every figure below but those of the timing models.
 
 ### Release 1.0 and what changed since
 
@@ -69,7 +83,7 @@ drop (0.531%) and the function checks unchanged.
 
 ## Targets and results
 
-Every figure below comes from run release-1.0.1 at commit debaf80 (release 1.0.1). Paths and power
+Every figure below comes from run release-1.0.1 at commit debaf80 (release 1.0.1), whose layout and sign-off figures run release-1.0.2 at 461322a (release 1.0.2) repeated exactly. Paths and power
 through the SRAMs rest on their typical view only, so those figures are estimates.
 The picture is the release-1.0.1 layout.
 
@@ -93,7 +107,7 @@ The picture is the release-1.0.1 layout.
 | power, workload at tt | | 147.27 mW (120.67 mW in the SRAMs) | `signoff` power |
 | DRC, LVS | clean | 0 markers, LVS clean | `signoff` drc, lvs |
 | equivalence, gate simulation, crossings | pass | pass | `signoff` |
-| hand-off views | equal to the rebuilt ones; models within 20 ps of flat timing | equal; 31 of 31 view checks pass | `signoff` rebuilt, `make check-views` |
+| hand-off views | equal to the rebuilt ones; models within 20 ps of flat timing | equal; 31 of 31 view checks pass, models within 4.8 ps (release-1.0.2) | `signoff` rebuilt, `make check-views` |
 | coverage | 90% of lines and branches | 99.23% of lines, 98.65% of branches | `signoff` coverage |
 | mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 18 of 20 | `signoff` mutants |
 
@@ -140,14 +154,15 @@ Closed:
   and release-1.0.1).
 - The hand-off views (`make views`): abstract, timing models at ss and ff
   from sign-off's extraction, netlists, SPEF, SDC. The abstract and the
-  models are committed in `views/`, name commit 99d50fd (the last commit of
-  the design and its flow), and equal the ones that closure-2, its twin and
-  the release run release-1.0.1 built. Release 1.0 holds release-1.0's.
+  models are committed in `views/`, name commit 8077f6a (the last commit of
+  the design and its flow), and equal the ones that the release run
+  release-1.0.2 built. Releases 1.0 and 1.0.1 hold models with the
+  budgets' `buf_2` inside their input arcs.
   `make check-views` holds the models to flat timing and the abstract to the
   pin tables.
 - The integration notes (`doc/integration.rst`), with pin tables, clock,
-  port-slack, scan and IR figures of release-1.0.1.
-- Release 1.0.1 from one clean run at its commit (above); it is not signed
+  port-slack, scan and IR figures of release-1.0.2.
+- Release 1.0.2 from one clean run at its commit (above); it is not signed
   off while the mutant check is open.
 - The project's own checks: the scan shift simulation through all eight
   chains, the four-state reset simulation, the layout metrics and the views
@@ -155,7 +170,7 @@ Closed:
 
 Open (the mutant check is the row in `signoff/pending`; the rest are weaknesses):
 - Mutants: 25 of 30 caught over all modules in run mh-1, and again in
-  release-1.0, closure-2 and release-1.0.1 (bar 26); 18 of 20 in control logic pass their
+  release-1.0, closure-2, release-1.0.1 and release-1.0.2 (bar 26); 18 of 20 in control logic pass their
   bar of 14. The five survivors change no output
   that any input reaches: three drop a reset from registers that reload from
   reset-held inputs before the reset ends, and two need events that the run
