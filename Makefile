@@ -312,7 +312,8 @@ ci:
 	bash $(ROOT)/scripts/ci.sh
 
 # scan shift, four-state reset and layout metric checks
-# Each also runs on its bad input from tests/cases or its --break copy, which must fail.
+# Each also runs on its bad input from tests/cases or its --break copy, which must fail. The
+# clock plan's bounds have a tree to judge only on a routed database with its parasitics.
 .PHONY: scan-sim reset-xcheck check-metrics
 
 CHECK_ODB ?= $(RESULTS)/3_place.odb
@@ -337,6 +338,9 @@ check-metrics:
 	$(EXPECT_FAILURE) 'FAIL scan balance ($(ROOT)/tests/cases/scan_chains_short.txt)' \
 		openroad -python -exit $(ROOT)/scripts/check_metrics.py --odb $(CHECK_ODB) \
 		--chains $(ROOT)/tests/cases/scan_chains_short.txt
+	$(if $(CHECK_SPEF),$(EXPECT_FAILURE) 'FAIL clock insertion' 'FAIL clock spread' 'FAIL SRAM clock windows' \
+		'FAIL delay buffers' 'FAIL port registers slow clk_ch' -- openroad -python -exit $(ROOT)/scripts/check_metrics.py \
+		--odb $(CHECK_ODB) --chains $(SCAN_CHAINS) --spef $(CHECK_SPEF) --break tree)
 
 # hand-off views and the whole sign-off
 .PHONY: final-parasitics views check-views signoff

@@ -233,3 +233,79 @@ Found during implementation
        the offset is wrong, which raises ``pause_req``; a minimum number of
        recorded edges in the window is the proposed fix.
      - Open; ``test=blank`` shows the present behaviour.
+
+Review of the clock plan
+------------------------
+
+The clock plan of release 1.1 (specification, Floorplan and clocking) was given,
+with the requirements only, to a reviewer who had no part in it. The cases were
+worked at ss and ff from the plan's own figures. Runs are recorded in
+``runs/tree.rst`` and ``runs/release.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 26
+     - Gate clock pins at 2.15 to 3.92 ns plus the same gate and branch put the
+       gated registers at 3.30 to 5.07 ns at ss, a spread of 1.77 ns against the
+       plan's 1.35 ns, and the plan gave no measured spread.
+     - serious
+     - The measured range is stated and bounded in ``make check-metrics``. The
+       deep gates are joined at the mean and the ungated registers are trimmed
+       to the gated mean; the range left is reported, not relaxed.
+     - ``make check-metrics`` (clock spread) in the release run; sign-off hold.
+   * - 27
+     - The balancer pads the ungated registers to the latest gated branch: 4.92 ns
+       against 4.51 ns gated, 0.41 ns lost on ungated-to-gated setup.
+     - minor
+     - Delay buffers ahead of the register tree's root come out while the
+       ungated mean lies more than half a buffer's delay after the gated mean.
+     - Tree stage log (FLW-0945, FLW-0946); ``make tree-report``.
+   * - 28
+     - The mean of 4.57 ns misses the plan's own bound of 4.0 ns, so the ``rec_*``
+       hold and ``pause_*`` output budgets rest on a larger insertion.
+     - serious
+     - None in the tree: the bound stays and the miss is reported with its cause
+       (``runs/tree.rst``). Port budgets count from the mean arrival, so sign-off
+       times ``rec_*`` hold and ``pause_*`` setup at the real insertion.
+     - ``make check-metrics`` (clock insertion); sign-off port budgets.
+   * - 29
+     - Under the strictest reading of sign-off's port rule (the smaller of the two
+       figures) the limits are 0.25 to 0.375 ns and the plan's 0.3 ns bound fails.
+     - minor
+     - The rule takes the larger figure: release 1.0.2 passed sign-off with
+       0.470 ns on ``clk_ch``. The plan states the figures and keeps 0.3 ns.
+     - ``signoff`` clocks check in both modes.
+   * - 30
+     - A late ``clk0`` costs hold at ff on the write inputs, which the plan's
+       reason left out.
+     - minor
+     - Hold named in the reason; the window stays, since hold is repaired with
+       0.15 ns in hand and setup on the count writes binds.
+     - Sign-off hold at ff into every ``clk0``; setup at ss on the count writes.
+   * - 31
+     - ``clk1`` also captures ``addr1`` and ``csb1``; placed against the read
+       capture registers only, it can come up to 0.95 ns ahead of an ungated
+       address register.
+     - minor
+     - The ``clk1`` row names these paths and their cost; sign-off times them.
+     - Sign-off setup at ss into every ``clk1``.
+   * - 32
+     - The OCV cost counted the clock paths only, while the 5% derate acts on the
+       data path too.
+     - minor
+     - Stated in the plan.
+     - Sign-off setup at ss with its derates.
+   * - 33
+     - The port is 1.8 mm from the band's centre, not 1.4 mm, and the capture
+       registers at the east end of the south strip are 3.4 mm away.
+     - minor
+     - Distances corrected in the plan; the strip registers and ``clk1`` pins are
+       reported against their window.
+     - ``make tree-report`` (SRAM lines).

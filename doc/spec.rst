@@ -573,6 +573,147 @@ macro clock pins. ``pclk`` enters on the south edge and reaches the APB half of
 the bridge through the test clock mux, which selects ``clk_ch`` in mode
 ``shift``.
 
+Clock plan
+~~~~~~~~~~
+
+``clk_ch`` has 6,252 flip-flops. 873 are ungated, 5,379 sit behind 161 clock
+gates (``sdlclkp_4``), and 20 SRAM clock pins stand in the macro rows. Almost
+all of the logic lies in the band between x = 560 and 2,330 um, with the read
+capture registers in the 60 um strips outside the macro rows. The port is at
+the west end of the band's north edge (0, 1,278 um), 1.8 mm from the centre of
+the band's registers, and the farthest capture registers, at the east end of the
+south strip, are about 3.4 mm of wire away through the channels. At ss a ``clkbuf_16`` stage that drives its share
+of that wire takes 0.40 to 0.50 ns, which sets the depth of the tree.
+
+The tree is built in these levels. Arrivals are the latest at ss and at ff with
+placement parasitics, from run tree-trials (``runs/tree.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - where
+     - ss
+     - ff
+   * - port buffer
+     - ``buf_16``
+     - beside the west pin
+     - 0.12 ns
+     - 0.05 ns
+   * - trunk and root
+     - the tree builder's root ``clkbuf_16``
+     - centre of the band's sinks, reached through up to four delay buffers
+     - 0.72 ns at its input
+     - 0.30 ns
+   * - gate tree
+     - ``clkbuf_16`` H-tree, gates in clusters of up to 10 within 150 um
+     - over the band
+     - 2.15 to 3.92 ns at the gate, 3.36 mean
+     - 1.38 mean
+   * - clock gate
+     - ``sdlclkp_4``
+     - beside its registers
+     - 0.48 ns
+     - 0.16 ns
+   * - gated branch
+     - two ``clkbuf_8`` or ``clkbuf_16`` levels, 24 registers within 60 um a leaf
+     - around the gate
+     - 4.51 ns mean at the registers
+     - 1.79 ns
+   * - ungated registers
+     - register tree of the same clustering, with the builder's delay buffers
+     - over the band
+     - 4.92 ns mean
+     - 1.95 ns
+
+Ordinary gates hang on the gate tree. A gate with a gate behind it (the
+aligner's count gate), more than 64 registers or registers spread over more
+than 600 um (28 gates: the front end, the two detector gates, the histogram's
+completion gate, the answer gate and 23 weight gates) would need a branch 1.2 to
+2.3 ns deep at ss, and the tree builder would pad every other branch to it. Such
+a gate is held back from the builder. Its branch is built in the tree stage's
+hook, a ``clkbuf_16`` for each cluster of registers within 50 um and one for
+each cluster of those leaves within 250 um, and the gate then joins the built
+tree through a ``clkbuf_4`` on the tree net, within 400 um, whose arrival puts
+its registers at the mean of all ``clk_ch`` registers. The hook measures each
+branch and moves the join until the gate's clock pin is within 0.1 ns of that
+target or three rounds have passed.
+
+The ungated registers exchange data with gated ones in every unit, so they are
+balanced against the gated branches. The builder's latency balancer does this
+with at most four delay buffers in series (34 in all at run tree-trials, against
+95 in release 1.0.2). Left out, the ungated registers came 1.0 to 1.3 ns ahead
+of the gated ones and the spread grew to 2.7 ns. The balancer aims at the latest
+gated branch, which left the ungated registers 0.4 ns after the gated mean, so
+the hook takes delay buffers out ahead of the register tree's root, the last
+first, while the ungated mean lies more than half a buffer's delay after the
+gated one.
+
+The SRAM clock pins are held back too and join the built tree through a
+``clkbuf_4`` beside the macro. The hook measures each pin and moves its buffer,
+beside the driver of an earlier or later tree net, until the pin is within 0.1 ns
+of its target or three rounds have passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - talks to
+     - placed at
+     - window
+     - reason
+   * - ``clk0``
+     - the registers that drive ``addr0``, ``din0``, ``wmask0``, ``csb0``, ``web0``
+     - their mean + 0.2 ns
+     - -0.2 to +0.6 ns
+     - the count write paths are the binding setup paths, and ``clk0`` launches no
+       data that is used; the late edge costs hold at ff on the write inputs, which
+       the flow repairs with 0.15 ns in hand
+   * - ``clk1``
+     - the registers that capture ``dout1``
+     - their mean - 0.2 ns
+     - -0.6 to +0.2 ns
+     - read data leaves after the falling edge, so a late ``clk1`` takes its time
+       from the half cycle (R6), while hold there has half a cycle in hand; ``clk1``
+       also captures ``addr1`` and ``csb1``, whose registers then lose up to 0.6 ns
+       of a full cycle
+
+``pclk`` has a ``buf_16`` beside the south pin and the test clock mux
+(``mux2_8``) at the centre of its 44 clock pins, with a builder tree of two to
+three levels behind it (2.23 ns at ss). In mode ``shift`` the mux input ``A1``
+joins the ``clk_ch`` tree at the ``clk_ch`` mean less that branch (about 2.3 ns),
+a tap that the gate tree offers, since its nets span 0.7 to 3.9 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, mode ``func``
+     - bound
+     - reason
+   * - ``clk_ch`` register insertion at ss, mean
+     - 4.0 ns
+     - target of release 1.1; the tree above reaches about 4.6 ns with placement
+       parasitics (``runs/tree.rst`` gives the attempts)
+   * - ``clk_ch`` register spread at ss
+     - 1.35 ns
+     - release 1.0.2's, which hold repair is sized for
+   * - port registers from the mean of all registers of their clock, each corner
+     - 0.3 ns ``clk_ch``, 0.5 ns ``pclk``
+     - sign-off allows 0.5 and 0.75 ns; the hook aims at 0.2 ns at ss, moving early
+       registers behind a ``clkbuf_4`` and late ones onto an earlier net
+   * - delay buffers in series
+     - 4
+     - the balance above
+
+Sign-off's rule for port registers is 2% of the period or 300 ps, with macros
+3% or 500 ps, whichever is larger: 0.5 ns for ``clk_ch``, 0.75 ns for ``pclk``
+and 1.5 ns in mode ``shift`` (20 MHz). Release 1.0.2 passed it with 0.470 ns.
+On-chip variation of 5% acts on the data path and on the clock paths after the
+point that launch and capture share. For the count write paths into ``din0`` that point is the root at about
+0.7 ns, so the cost is about 0.05 x (3.8 + 4.0), or 0.39 ns at ss, against
+0.05 x (4.6 + 4.5), or 0.46 ns, on release 1.0.2's tree.
+
 Test
 ----
 

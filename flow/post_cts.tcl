@@ -27,6 +27,89 @@ proc ::wqm_beside { inst x y } {
   return [list [expr { [$edge xMax] + $margin / 2 }] $y]
 }
 
+proc ::wqm_mean_arrival { insts } {
+  set sum 0.0
+  foreach inst $insts {
+    set sum [expr { $sum + [::wqm_arrival $inst CLK] }]
+  }
+  return [expr { $sum / [llength $insts] }]
+}
+
+proc ::wqm_clk_ch_mean { } {
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]] } {
+      set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+      if { $clocks ne {} && [get_property [lindex $clocks 0] name] eq "clk_ch" } {
+        set sum [expr { $sum + [::wqm_arrival $inst CLK] }]
+        incr count
+      }
+    }
+  }
+  set ::wqm_clk_ch_count $count
+  return [expr { $sum / $count }]
+}
+
+# balance of the ungated registers
+# The builder's balancer pads the register tree to its latest gated branch, which leaves the
+# ungated registers about 0.4 ns after the gated mean. Delay buffers ahead of the register
+# tree's root come out, the last first, while the ungated mean lies more than half a
+# buffer's delay after the gated one.
+proc ::wqm_flops_below { net } {
+  set found {}
+  set queue [list $net]
+  while { $queue ne {} } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] } {
+        continue
+      } elseif { [string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]] } {
+        lappend found $inst
+      } elseif { [$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL" } {
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+set regs_root [$block findInst clkbuf_regs_0_clk_ch]
+set trimmed 0
+while { $regs_root ne "NULL" } {
+  set ungated [::wqm_flops_below [[$regs_root findITerm X] getNet]]
+  set ungated_mean [::wqm_mean_arrival $ungated]
+  set all_mean [::wqm_clk_ch_mean]
+  set count [llength $ungated]
+  set total [expr { $all_mean * $::wqm_clk_ch_count }]
+  set gated_mean [expr { ($total - $ungated_mean * $count) / ($::wqm_clk_ch_count - $count) }]
+  set feed [::wqm_driver [[$regs_root findITerm A] getNet]]
+  set buffer [$feed getInst]
+  if { ![string match delaybuf_* [$buffer getName]] } {
+    break
+  }
+  set delay [expr { [::wqm_arrival $buffer X] - [::wqm_arrival $buffer A] }]
+  utl::info FLW 945 [format "ungated registers at %.3f ns, gated at %.3f, %s takes %.3f" $ungated_mean $gated_mean \
+    [$buffer getName] $delay]
+  if { $ungated_mean - $gated_mean < $delay / 2 } {
+    break
+  }
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if { $iterm ne $feed } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
+  incr trimmed
+}
+utl::info FLW 946 "$trimmed delay buffers taken from ahead of the register tree"
+
 # ungated nets of the clk_ch tree, with the arrival at each driver
 set root [[$block findBTerm clk_ch] getNet]
 set tree {}
@@ -50,100 +133,285 @@ while { $queue ne {} } {
 }
 
 # flip-flop latencies by clock
-set clk_ch_flops {}
+# The registers behind held-back gates have no clock yet and are left out.
 set clk_ch_sum 0.0
+set clk_ch_count 0
 set pclk_sum 0.0
 set pclk_count 0
 foreach inst [$block getInsts] {
   if { ![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]] } {
     continue
   }
-  set arrival [::wqm_arrival $inst CLK]
   set clocks {}
   foreach clock [get_property [get_pins [$inst getName]/CLK] clocks] {
     lappend clocks [get_property $clock name]
   }
-  if { "pclk" in $clocks } {
-    set pclk_sum [expr { $pclk_sum + $arrival }]
+  if { $clocks eq {} } {
+    continue
+  } elseif { "pclk" in $clocks } {
+    set pclk_sum [expr { $pclk_sum + [::wqm_arrival $inst CLK] }]
     incr pclk_count
   } else {
-    lappend clk_ch_flops [list {*}[::wqm_center $inst] $arrival]
-    set clk_ch_sum [expr { $clk_ch_sum + $arrival }]
+    set clk_ch_sum [expr { $clk_ch_sum + [::wqm_arrival $inst CLK] }]
+    incr clk_ch_count
   }
 }
-set clk_ch_mean [expr { $clk_ch_sum / [llength $clk_ch_flops] }]
+set clk_ch_mean [expr { $clk_ch_sum / $clk_ch_count }]
 set mux [$block findInst u_pclk_mux.u_cell]
 set pclk_branch [expr { $pclk_sum / $pclk_count - [::wqm_arrival $mux A0] }]
 utl::info FLW 932 [format "clk_ch flip-flops at %.3f ns mean, pclk branch behind the mux %.3f ns" \
   $clk_ch_mean $pclk_branch]
 
 # held-back clock pins
-# Each pin gets a clock buffer beside it, fed from the tree net whose arrival best matches
-# its target, with 1 ns per mm of distance counted against a far net, since a long wire
-# slows every other sink of that net. The target of an
-# SRAM pin is the mean arrival at the flip-flops within 250 um, so that it is clocked with
-# the logic that it talks to, and that of the test clock mux is the flip-flop mean less the
-# pclk branch, so that the pclk logic shifts with the rest in mode shift.
-set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+# Each pin gets a clkbuf_4 beside it, fed from the tree net whose arrival best matches its
+# target, with 1 ns per mm of distance counted against a far net, since a long wire slows
+# every other sink of that net. Only nets driven within the given radius are taken, or the
+# nearest four.
 set buffer_delay 0.4
-set ::wqm_join_um 150.0
-set index 0
-set joined {}
-foreach held $::wqm_detached {
-  lassign $held inst_name pin
-  set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin]
-  set box [$iterm getBBox]
-  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  if { $inst eq $mux } {
-    set target [expr { $clk_ch_mean - $pclk_branch }]
-  } else {
-    set sum 0.0
-    set count 0
-    foreach flop $clk_ch_flops {
-      lassign $flop fx fy arrival
-      if { abs($fx - $x) + abs($fy - $y) < 250 * $dbu } {
-        set sum [expr { $sum + $arrival }]
-        incr count
-      }
-    }
-    set target [expr { $count >= 8 ? $sum / $count : $clk_ch_mean }]
-  }
+set join_index 0
 
-  # A tree net far from the pin would carry the long wire to it on every one of its own
-  # sinks, so only nets driven within ::wqm_join_um are taken, or the nearest few.
+proc ::wqm_best_net { tree x y target delay radius } {
   set nearby {}
   foreach candidate $tree {
     lassign $candidate net nx ny arrival
-    lappend nearby [list {*}$candidate [expr { (abs($nx - $x) + abs($ny - $y)) / double($dbu) }]]
+    lappend nearby [list {*}$candidate [expr { (abs($nx - $x) + abs($ny - $y)) / double([[ord::get_db_block] getDbUnitsPerMicron]) }]]
   }
   set nearby [lsort -real -index 4 $nearby]
-  set count [expr { max(4, [lsearch -real -index 4 -bisect $nearby $::wqm_join_um] + 1) }]
+  set count [expr { max(4, [lsearch -real -index 4 -bisect $nearby $radius] + 1) }]
   set best NULL
   set best_cost 1e9
   foreach candidate [lrange $nearby 0 [expr { $count - 1 }]] {
     lassign $candidate net nx ny arrival distance
-    set cost [expr { abs($arrival + $buffer_delay - $target) + 1e-3 * $distance }]
+    set cost [expr { abs($arrival + $delay - $target) + 1e-3 * $distance }]
     if { $cost < $best_cost } {
       set best_cost $cost
       set best $net
     }
   }
+  return $best
+}
 
-  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_join_$index"]
-  set net [odb::dbNet_create $block "clknet_join_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm X] connect $net
-  $iterm connect $net
-  lassign [::wqm_beside $inst $x $y] bx by
+proc ::wqm_join { inst_name pin net index } {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin]
+  set box [$iterm getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] "clkbuf_join_$index"]
+  set out [odb::dbNet_create $block "clknet_join_$index"]
+  $out setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  $iterm connect $out
+  lassign [::wqm_beside $inst [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]] bx by
   $buffer setLocation $bx $by
   $buffer setPlacementStatus PLACED
-  lappend joined [list $inst_name $pin $target]
-  utl::info FLW 933 [format "%s/%s fed from %s, target %.3f ns" $inst_name $pin [$best getName] $target]
-  incr index
+  return $buffer
 }
+
+# A clock buffer moves to the tree net whose arrival is nearest the one wanted at its input,
+# and beside that net's driver, so that the long wire to its sinks hangs on the buffer alone.
+# Distance counts at 0.2 ns per mm against the buffer's present wire.
+proc ::wqm_refeed { buffer want sinks_xy tree } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [::wqm_center $buffer] bx by
+  set now [expr { (abs($bx - [lindex $sinks_xy 0]) + abs($by - [lindex $sinks_xy 1])) / double($dbu) }]
+  set best NULL
+  set best_cost 1e9
+  foreach candidate $tree {
+    lassign $candidate net nx ny arrival
+    set length [expr { (abs($nx - [lindex $sinks_xy 0]) + abs($ny - [lindex $sinks_xy 1])) / double($dbu) }]
+    set cost [expr { abs($arrival + 2e-4 * ($length - $now) - $want) + 1e-4 * $length }]
+    if { $cost < $best_cost } {
+      set best_cost $cost
+      set best $candidate
+    }
+  }
+  lassign $best net nx ny arrival
+  if { $net eq [[$buffer findITerm A] getNet] } {
+    return 0
+  }
+  utl::info FLW 947 [format "%s moved to %s at %.3f ns for %.3f" [$buffer getName] [$net getName] $arrival $want]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  $buffer setLocation $nx $ny
+  if { abs($nx - [lindex $sinks_xy 0]) + abs($ny - [lindex $sinks_xy 1]) > 200 * $dbu } {
+    $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  }
+  return 1
+}
+
+# the flip-flops behind a gate, through its buffers and any gates behind it
+proc ::wqm_behind { gate } {
+  set found {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while { $queue ne {} } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [$inst findITerm GCLK] ne "NULL" } {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      } elseif { [$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL" } {
+        lappend queue [[$inst findITerm X] getNet]
+      } elseif { [string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]] } {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+
+# deep gates
+# A first guess of 1.2 ns for the branch below the gate places it, then each round measures
+# the branch and moves the join buffer's input to the net that puts the registers at the mean.
+set deep_guess 1.2
+set joins [dict create]
+foreach gate_name $::wqm_deep_gates {
+  set gate [$block findInst $gate_name]
+  lassign [::wqm_center $gate] x y
+  set net [::wqm_best_net $tree $x $y [expr { $clk_ch_mean - $deep_guess }] $buffer_delay 400]
+  dict set joins $gate_name [::wqm_join $gate_name CLK $net $join_index]
+  incr join_index
+}
+detailed_placement
+estimate_parasitics -placement
+foreach round {1 2 3} {
+  set moved 0
+  foreach gate_name $::wqm_deep_gates {
+    set gate [$block findInst $gate_name]
+    set branch [expr { [::wqm_mean_arrival [::wqm_behind $gate]] - [::wqm_arrival $gate CLK] }]
+    set target [expr { $clk_ch_mean - $branch }]
+    set now [::wqm_arrival $gate CLK]
+    utl::info FLW 938 [format "round %d: %s, branch %.3f ns, clock pin at %.3f for %.3f" $round $gate_name \
+      $branch $now $target]
+    if { abs($now - $target) < 0.1 } {
+      continue
+    }
+    set buffer [dict get $joins $gate_name]
+    set delay [expr { $now - [::wqm_arrival $buffer A] }]
+    lassign [::wqm_center $gate] x y
+    set net [::wqm_best_net $tree $x $y $target $delay 400]
+    if { $net ne [[$buffer findITerm A] getNet] } {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+  if { $moved == 0 } {
+    break
+  }
+}
+
+# SRAM clock pins and the test clock mux
+# clk0 captures the write port from the registers of its address, data and enables, and is
+# placed 0.2 ns after their mean, inside the window of -0.2 to +0.6 ns that leaves the write
+# paths their setup. clk1 launches read data that the capture registers take after the falling
+# edge, and is placed 0.2 ns ahead of their mean, inside the window of -0.6 to +0.2 ns. The
+# mux input is placed at the flip-flop mean less the pclk branch, so that the pclk logic
+# shifts with the rest in mode shift.
+proc ::wqm_cone { iterms forward } {
+  set found [dict create]
+  set seen [dict create]
+  set queue {}
+  foreach iterm $iterms {
+    if { [$iterm getNet] ne "NULL" } {
+      lappend queue [$iterm getNet]
+    }
+  }
+  while { $queue ne {} } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if { $forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [$master isBlock] } {
+        continue
+      } elseif { [string match sky130_fd_sc_hd__sdf* [$master getName]] } {
+        dict set found [$inst getName] $inst
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if { ($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL" \
+            && [[$other getNet] getSigType] eq "SIGNAL" } {
+          lappend queue [$other getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+set joined {}
+foreach held $::wqm_detached {
+  lassign $held inst_name pin
+  if { $inst_name in $::wqm_deep_gates } {
+    continue
+  }
+  set inst [$block findInst $inst_name]
+  if { $inst eq $mux } {
+    set target [expr { $clk_ch_mean - $pclk_branch }]
+  } else {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if { ($pin eq "clk0" && [regexp {^(din0|addr0|wmask0|csb0|web0)} $name]) \
+          || ($pin eq "clk1" && [string match dout1* $name]) } {
+        lappend pins $iterm
+      }
+    }
+    set registers [::wqm_cone $pins [expr { $pin eq "clk1" }]]
+    set offset [expr { $pin eq "clk0" ? 0.2 : -0.2 }]
+    set target [expr { ($registers ne {} ? [::wqm_mean_arrival $registers] : $clk_ch_mean) + $offset }]
+  }
+  set box [[$inst findITerm $pin] getBBox]
+  set net [::wqm_best_net $tree [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] \
+    $target $buffer_delay 150]
+  set buffer [::wqm_join $inst_name $pin $net $join_index]
+  incr join_index
+  lappend joined [list $inst_name $pin $target $buffer]
+  utl::info FLW 933 [format "%s/%s fed from %s, target %.3f ns" $inst_name $pin [$net getName] $target]
+}
+
+
+# Each SRAM pin's join is then measured and moved by the pin's distance from its target, at
+# most three times.
+foreach round {1 2 3} {
+  detailed_placement
+  estimate_parasitics -placement
+  set moved 0
+  foreach item $joined {
+    lassign $item inst_name pin target buffer
+    if { $pin eq "A1" } {
+      continue
+    }
+    set excess [expr { [::wqm_arrival [$block findInst $inst_name] $pin] - $target }]
+    if { abs($excess) < 0.1 } {
+      continue
+    }
+    set box [[[$block findInst $inst_name] findITerm $pin] getBBox]
+    set pin_xy [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    if { [::wqm_refeed $buffer [expr { [::wqm_arrival $buffer A] - $excess }] $pin_xy $tree] } {
+      incr moved
+    }
+  }
+  utl::info FLW 948 "round $round: $moved SRAM clock joins moved"
+  if { $moved == 0 } {
+    break
+  }
+}
+estimate_parasitics -placement
 
 # SRAM input buffers
 # The SRAM inputs carry 0.06 um2 of gate area, so a long route into one broke the antenna
@@ -177,10 +445,20 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# long wires
+# The antenna repair after global routing hung up to 41 diodes on single nets of about a
+# millimetre into one flip-flop input, whose side area the 0.13 um2 gate cannot carry, and the
+# diodes then broke the slew limit. Buffers every 600 um keep each stretch to a gate short.
+repair_design -max_wire_length 600 -slew_margin 20 -cap_margin 20
+detailed_placement
+estimate_parasitics -placement
+
 # registers on the clk_ch ports
-# Sign-off holds them within 0.5 ns of their mean arrival. The ADC registers sit on the
-# front end's gated branch, about 0.5 ns ahead of the rest, so each register more than
-# 0.2 ns early gets a clock buffer ahead of its pin, shared with the early ones on its net.
+# Sign-off holds them within 0.5 ns of the mean arrival over every clk_ch register, and the
+# plan keeps them within 0.2 ns of it. An early register gets a clock buffer ahead of its
+# pin, shared with the early ones of its net nearby. A late one is moved once, behind a
+# clkbuf_4 of its own, to the tree net that brings it to the mean or, behind a gate, to the
+# net that drives its leaf.
 proc ::wqm_is_buffer { inst } {
   return [regexp {^sky130_fd_sc_hd__(clk)?(buf|dlygate|clkdlybuf)} [[$inst getMaster] getName]]
 }
@@ -217,43 +495,107 @@ set port_registers {}
 foreach name [lsort -unique $names] {
   lappend port_registers [$block findInst $name]
 }
+
+set tree_names {}
+foreach candidate $tree {
+  lappend tree_names [[lindex $candidate 0] getName]
+}
+set late_index 0
 foreach round {1 2 3 4} {
-  set sum 0.0
-  foreach inst $port_registers {
-    set sum [expr { $sum + [::wqm_arrival $inst CLK] }]
-  }
-  set mean [expr { $sum / [llength $port_registers] }]
+  set mean [::wqm_clk_ch_mean]
   set early [dict create]
+  set late [dict create]
   foreach inst $port_registers {
-    if { [::wqm_arrival $inst CLK] < $mean - 0.2 } {
+    set arrival [::wqm_arrival $inst CLK]
+    if { $arrival < $mean - 0.2 } {
       dict lappend early [[[$inst findITerm CLK] getNet] getName] [$inst getName]/CLK
+    } elseif { $arrival > $mean + 0.2 && $round == 1 } {
+      dict lappend late [[[$inst findITerm CLK] getNet] getName] [$inst getName]/CLK
     }
   }
-  utl::info FLW 935 [format "%d port registers at %.3f ns mean, %d more than 0.2 ns early" \
-    [llength $port_registers] $mean [llength [concat {*}[dict values $early]]]]
-  if { [dict size $early] == 0 } {
+  utl::info FLW 935 [format "%d port registers against the clk_ch mean of %.3f ns, %d more than 0.2 ns early, %d late" \
+    [llength $port_registers] $mean [llength [concat {*}[dict values $early]]] [llength [concat {*}[dict values $late]]]]
+  if { [dict size $early] == 0 && [dict size $late] == 0 } {
     break
   }
-  # The early registers of a net can lie far apart (the ADC sample registers of both
-  # lanes), so each cluster of them within ::wqm_cluster_um gets its own buffer.
-  dict for {net pins} $early {
-    set iterms {}
-    foreach pin $pins {
-      lappend iterms [$block findITerm $pin]
-    }
-    foreach cluster [::wqm_clusters $iterms [expr { $::wqm_cluster_um * $dbu }]] {
-      lassign $cluster centre members
-      set loads {}
-      foreach iterm $members {
-        lappend loads [get_pins "[[$iterm getInst] getName]/CLK"]
+  # The registers of a net can lie far apart (the ADC sample registers of both lanes), so
+  # each cluster within ::wqm_cluster_um gets its own buffer.
+  foreach side {early late} {
+    dict for {net pins} [set $side] {
+      set iterms {}
+      foreach pin $pins {
+        lappend iterms [$block findITerm $pin]
       }
-      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net $net -load_pins $loads \
-        -location [list [expr { [lindex $centre 0] / double($dbu) }] [expr { [lindex $centre 1] / double($dbu) }]] \
-        -buffer_name clkbuf_port_$round
+      foreach cluster [::wqm_clusters $iterms [expr { $::wqm_cluster_um * $dbu }]] {
+        lassign $cluster centre members
+        set loads {}
+        foreach iterm $members {
+          lappend loads [get_pins "[[$iterm getInst] getName]/CLK"]
+        }
+        set location [list [expr { [lindex $centre 0] / double($dbu) }] [expr { [lindex $centre 1] / double($dbu) }]]
+        if { $side eq "early" } {
+          insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net $net -load_pins $loads -location $location \
+            -buffer_name clkbuf_port_$round
+        } elseif { [lsearch -exact $tree_names $net] >= 0 } {
+          # an ungated register: a tree net that a clkbuf_4 brings to the mean
+          set feed [::wqm_best_net $tree {*}$centre $mean $buffer_delay 300]
+        } else {
+          # behind a gate: the net that drives its leaf
+          set input [[[::wqm_driver [$block findNet $net]] getInst] findITerm A]
+          if { $input eq "NULL" } {
+            continue
+          }
+          set feed [$input getNet]
+        }
+        if { $side eq "late" } {
+          set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] \
+            clkbuf_port_late_$late_index]
+          incr late_index
+          set out [odb::dbNet_create $block [$buffer getName]_net]
+          $out setSigType CLOCK
+          [$buffer findITerm A] connect $feed
+          [$buffer findITerm X] connect $out
+          foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $out
+          }
+          $buffer setLocation {*}$centre
+          $buffer setPlacementStatus PLACED
+        }
+      }
     }
   }
   detailed_placement
   estimate_parasitics -placement
+}
+
+# Each late register's buffer is then measured and moved to an earlier net until its
+# registers lie within 0.1 ns of the mean, at most three times.
+foreach round {1 2 3} {
+  set mean [::wqm_clk_ch_mean]
+  set moved 0
+  for { set index 0 } { $index < $late_index } { incr index } {
+    set buffer [$block findInst clkbuf_port_late_$index]
+    set registers {}
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend registers [$iterm getInst]
+      }
+    }
+    set excess [expr { [::wqm_mean_arrival $registers] - $mean }]
+    if { abs($excess) < 0.1 } {
+      continue
+    }
+    if { [::wqm_refeed $buffer [expr { [::wqm_arrival $buffer A] - $excess }] [::wqm_center [lindex $registers 0]] $tree] } {
+      incr moved
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  utl::info FLW 944 "round $round: $moved late port-register buffers moved"
+  if { $moved == 0 } {
+    break
+  }
 }
 
 # leaves that the tree builder left long, at the bar that the ECO holds them to
@@ -267,18 +609,10 @@ read_sdc $::env(WQM_FLOW_SDC)
 estimate_parasitics -placement
 
 foreach item $joined {
-  lassign $item inst_name pin target
+  lassign $item inst_name pin target buffer
   utl::info FLW 934 [format "%s/%s clocked at %.3f ns for %.3f" $inst_name $pin \
     [::wqm_arrival [$block findInst $inst_name] $pin] $target]
 }
-
-# long wires
-# The antenna repair after global routing hung up to 41 diodes on single nets of about a
-# millimetre into one flip-flop input, whose side area the 0.13 um2 gate cannot carry, and the
-# diodes then broke the slew limit. Buffers every 600 um keep each stretch to a gate short.
-repair_design -max_wire_length 600 -slew_margin 20 -cap_margin 20
-detailed_placement
-estimate_parasitics -placement
 
 # timing repair at both corners, hold with its margin
 repair_timing_helper

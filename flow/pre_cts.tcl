@@ -103,4 +103,107 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 931 "[llength $::wqm_detached] clock pins held back from the tree builder"
 
+# deep gated branches
+# A gate with gates behind it, more than 64 registers, or registers spread over more than
+# 600 um needs a branch far deeper than the rest, and the tree builder would pad every other
+# branch to it with delay buffers. Such a gate is held back too. Its branch is built here, a
+# clkbuf_16 for each cluster of registers within ::wqm_leaf_um and, where the leaves spread,
+# a clkbuf_16 for each cluster of leaves within ::wqm_branch_um. post_cts.tcl joins the gate
+# to the tree at the arrival that puts its registers at the mean.
+source $::env(WQM_FLOW)/clock_repair.tcl
+set ::wqm_leaf_um 50.0
+set ::wqm_branch_um 250.0
+
+proc ::wqm_is_gate { inst } {
+  return [string match sky130_fd_sc_hd__sdlclkp* [[$inst getMaster] getName]]
+}
+
+proc ::wqm_buffer_group { net members name } {
+  set block [ord::get_db_block]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $members {
+    lassign [::wqm_iterm_xy $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $out
+  $inst setLocation [expr { $sum_x / [llength $members] }] [expr { $sum_y / [llength $members] }]
+  $inst setPlacementStatus PLACED
+  foreach iterm $members {
+    $iterm connect $out
+  }
+  return $inst
+}
+
+set port_net [[[[lindex [[[$block findBTerm clk_ch] getNet] getITerms] 0] getInst] findITerm X] getNet]
+set ::wqm_deep_gates {}
+set deep_nets {}
+foreach iterm [$port_net getITerms] {
+  set gate [$iterm getInst]
+  if { ![$iterm isInputSignal] || ![::wqm_is_gate $gate] } {
+    continue
+  }
+  set inner {}
+  set xs {}
+  set ys {}
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { ![$load isInputSignal] } {
+      continue
+    } elseif { [::wqm_is_gate [$load getInst]] } {
+      lappend inner [[[$load getInst] findITerm GCLK] getNet]
+    } else {
+      lassign [::wqm_iterm_xy $load] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set span 0.0
+  if { $xs ne {} } {
+    set span [expr { ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+      - [tcl::mathfunc::min {*}$ys]) / double($dbu) }]
+  }
+  if { $inner ne {} } {
+    lappend deep_nets {*}$inner
+  } elseif { [llength $xs] > 64 || $span > 600 } {
+    lappend deep_nets [[$gate findITerm GCLK] getNet]
+  } else {
+    continue
+  }
+  lappend ::wqm_deep_gates [$gate getName]
+  lappend ::wqm_detached [list [$gate getName] CLK [$port_net getName]]
+  $iterm disconnect
+  utl::info FLW 937 [format "%s held back, %d registers over %.0f um, %d gates behind it" [$gate getName] \
+    [llength $xs] $span [llength $inner]]
+}
+
+set deep_buffers 0
+foreach net $deep_nets {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend registers $iterm
+    }
+  }
+  set leaves {}
+  foreach cluster [::wqm_clusters $registers [expr { $::wqm_leaf_um * $dbu }]] {
+    set leaf [::wqm_buffer_group $net [lindex $cluster 1] clk_deep_leaf_$deep_buffers]
+    lappend leaves [$leaf findITerm A]
+    incr deep_buffers
+  }
+  set branches [::wqm_clusters $leaves [expr { $::wqm_branch_um * $dbu }]]
+  if { [llength $leaves] > 6 || [llength $branches] > 1 } {
+    foreach cluster $branches {
+      ::wqm_buffer_group $net [lindex $cluster 1] clk_deep_branch_$deep_buffers
+      incr deep_buffers
+    }
+  }
+}
+utl::info FLW 939 "[llength $::wqm_deep_gates] gates held back, [llength $deep_nets] deep branches built with $deep_buffers clock buffers"
+
 detailed_placement

@@ -85,8 +85,14 @@ proc branch_figures { label } {
       set pin [get_pins [$inst getName]/CLK]
       set kind registers
     } elseif { [$master isBlock] } {
-      set pin [get_pins [$inst getName]/clk0]
-      set kind macros
+      foreach name {clk0 clk1} {
+        set pin [get_pins [$inst getName]/$name]
+        set clocks [get_property $pin clocks]
+        if { $clocks ne "" } {
+          dict lappend groups "[get_property [lindex $clocks 0] name] $name" [get_property $pin arrival_max_rise]
+        }
+      }
+      continue
     } else {
       continue
     }
@@ -109,3 +115,95 @@ proc branch_figures { label } {
 }
 
 branch_figures "$corner $mode"
+
+# SRAM clock pins against the registers that they talk to: clk0 against those that drive its
+# write port, clk1 against those that capture its read data
+proc cone { iterms forward } {
+  set found [dict create]
+  set seen [dict create]
+  set queue {}
+  foreach iterm $iterms {
+    if { [$iterm getNet] ne "NULL" } {
+      lappend queue [$iterm getNet]
+    }
+  }
+  while { $queue ne {} } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if { $forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [$master isBlock] } {
+        continue
+      } elseif { [string match sky130_fd_sc_hd__sdf* [$master getName]] } {
+        dict set found [$inst getName] $inst
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if { ($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL" \
+            && [[$other getNet] getSigType] eq "SIGNAL" } {
+          lappend queue [$other getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set line [format "tree: %s %s sram %s" $corner $mode [$inst getName]]
+  foreach pin {clk0 clk1} pattern {{^(din0|addr0|wmask0|csb0|web0)} {^dout1}} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if { [regexp $pattern [[$iterm getMTerm] getName]] } {
+        lappend pins $iterm
+      }
+    }
+    set sum 0.0
+    set registers [cone $pins [expr { $pin eq "clk1" }]]
+    foreach register $registers {
+      set sum [expr { $sum + [get_property [pin_of [$register findITerm CLK]] arrival_max_rise] }]
+    }
+    set arrival [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+    set mean [expr { [llength $registers] ? $sum / [llength $registers] : 0.0 }]
+    append line [format ", %s %.3f ns, %+.3f from %d registers" $pin $arrival [expr { $arrival - $mean }] [llength $registers]]
+  }
+  puts $line
+}
+
+# the tree builder's delay buffers, and the longest run of them in series
+set delay_buffers 0
+set longest 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^delaybuf_\d+} [$inst getName]] } {
+    continue
+  }
+  incr delay_buffers
+  set length 1
+  set current $inst
+  while { 1 } {
+    set driver NULL
+    foreach iterm [[[$current findITerm A] getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "NULL" || ![regexp {^delaybuf_\d+} [$driver getName]] } {
+      break
+    }
+    set current $driver
+    incr length
+  }
+  set longest [expr { max($longest, $length) }]
+}
+puts [format "tree: %s %s %d delay buffers, at most %d in series" $corner $mode $delay_buffers $longest]

@@ -22,6 +22,18 @@ PHYSICAL = re.compile(r"sky130_(fd|ef)_sc_hd__(tapvpwrvgnd|fill|decap)_\d+$")
 FUNC_INPUTS = re.compile(r"(adc_sample[01]|rec_\w+|apb_(psel|penable|pwrite|paddr|pwdata))(\[\d+\])?$")
 FUNC_OUTPUTS = re.compile(r"(pause_\w+|apb_(prdata|pready|pslverr))(\[\d+\])?$")
 CLOCK_PERIODS = {"clk_ch": 12.5, "pclk": 25.0}
+
+# bounds of the clock plan (specification, Floorplan and clocking), in ns at the slow corner
+# in mode func, on the latest arrival at each clock pin
+PLAN_INSERTION = 4.0
+PLAN_SPREAD = 1.35
+PLAN_WRITE_WINDOW = (-0.2, 0.6)
+PLAN_READ_WINDOW = (-0.6, 0.2)
+PLAN_PORT_WINDOW = {"clk_ch": 0.3, "pclk": 0.5}
+PLAN_DELAY_CHAIN = 4
+WRITE_PINS = re.compile(r"(din0|addr0|wmask0|csb0|web0)(\[\d+\])?$")
+READ_PINS = re.compile(r"dout1(\[\d+\])?$")
+DELAY_BUFFER = re.compile(r"delaybuf_\d+")
 CELL_LIBS = "sky130A/libs.ref/sky130_fd_sc_hd/lib"
 CORNER_LIBS = {"slow": "sky130_fd_sc_hd__ss_100C_1v60.lib", "fast": "sky130_fd_sc_hd__ff_n40C_1v95.lib"}
 SRAMS = ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_1kbyte_1rw1r_8x1024_8"]
@@ -251,7 +263,52 @@ def tcl(design, command):
     return result
 
 
-def clock_figures(design, block, spefs):
+def cone(iterms, forward):
+    # scan flip-flops reached from pins through combinational cells, forward or backward
+    found = set()
+    seen = set()
+    todo = [iterm.getNet() for iterm in iterms if iterm.getNet() is not None]
+    while todo:
+        net = todo.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for iterm in net.getITerms():
+            if (not iterm.isInputSignal()) if forward else (not iterm.isOutputSignal()):
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster()
+            if master.getType() == "BLOCK":
+                continue
+            if SCAN_FLOP.match(master.getName()):
+                found.add(plain(inst.getName()))
+                continue
+            for other in inst.getITerms():
+                if (other.isOutputSignal() if forward else other.isInputSignal()) and other.getNet() is not None \
+                        and other.getNet().getSigType() == "SIGNAL":
+                    todo.append(other.getNet())
+    return found
+
+
+def delay_chains(block):
+    # the tree builder's delay buffers, and the longest run of them in series
+    buffers = {inst.getName(): inst for inst in block.getInsts() if DELAY_BUFFER.match(inst.getName())}
+    longest = 0
+    for name, inst in buffers.items():
+        length = 1
+        current = inst
+        while True:
+            net = current.findITerm("A").getNet()
+            driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None) if net else None
+            if driver is None or driver.getInst().getName() not in buffers:
+                break
+            current = driver.getInst()
+            length += 1
+        longest = max(longest, length)
+    return len(buffers), longest
+
+
+def clock_figures(design, block, spefs, broken):
     pdk = os.environ.get("PDK_ROOT")
     if not pdk:
         raise RuntimeError("PDK_ROOT is not set")
@@ -316,10 +373,13 @@ def clock_figures(design, block, spefs):
                    f"{max(registers.values()) - min(registers.values()):.3f} ns")
             if at_ports:
                 worst = max(abs(latency - mean) for latency in at_ports)
-                bar = max(0.02 * period, 0.3)
-                figure(f"{corner} {clock} port registers", f"{len(at_ports)}, {min(at_ports):.3f} to {max(at_ports):.3f} ns, "
-                       f"worst {1000 * worst:.0f} ps from the mean ({'within' if worst <= bar else 'beyond'} the "
-                       f"sign-off bar of {1000 * bar:.0f} ps)")
+                if "tree" in broken and corner == "slow" and clock == "clk_ch":
+                    worst += 0.5
+                bar = max(0.03 * period, 0.5)
+                check(f"port registers {corner} {clock}", worst <= PLAN_PORT_WINDOW[clock],
+                      f"{len(at_ports)}, {min(at_ports):.3f} to {max(at_ports):.3f} ns, worst {1000 * worst:.0f} ps from "
+                      f"the mean of {len(registers)} registers, at most {1000 * PLAN_PORT_WINDOW[clock]:.0f} ps "
+                      f"({1000 * (bar - worst):.0f} ps inside sign-off's {1000 * bar:.0f} ps)")
             if macros:
                 worst = max(abs(latency - mean) for latency in macros.values())
                 bar = max(0.03 * period, 0.5)
@@ -327,6 +387,58 @@ def clock_figures(design, block, spefs):
                        f"{max(macros.values()):.3f} ns, worst {1000 * worst:.0f} ps from the register mean "
                        f"({'within' if worst <= bar else 'beyond'} the sign-off bar of {1000 * bar:.0f} ps)")
     check("clock figures", True, f"measured at the {' and '.join(CORNER_LIBS)} corners")
+    plan_bounds(block, arrivals, flop_names, ports, broken)
+
+
+def plan_bounds(block, arrivals, flop_names, ports, broken):
+    late = {pin: value[1] for (corner, clock, pin), value in arrivals.items()
+            if corner == "slow" and clock == "clk_ch" and value[1] != float("-inf")}
+    registers = {pin: value for pin, value in late.items() if pin.rsplit("/", 1)[0] in flop_names}
+    if "tree" in broken:
+        # bad input: every register later by the excess of release 1.0.2, one of them 2 ns more
+        registers = {pin: value + 1.273 for pin, value in registers.items()}
+        first = sorted(registers)[0]
+        registers[first] += 2.0
+    mean = statistics.mean(registers.values())
+    spread = max(registers.values()) - min(registers.values())
+    check("clock insertion", mean <= PLAN_INSERTION,
+          f"clk_ch registers at {mean:.3f} ns mean at ss in mode func, at most {PLAN_INSERTION:.2f}")
+    check("clock spread", spread <= PLAN_SPREAD,
+          f"clk_ch registers from {min(registers.values()):.3f} to {max(registers.values()):.3f} ns, "
+          f"{spread:.3f} ns, at most {PLAN_SPREAD:.2f}")
+
+    misses = []
+    lines = []
+    for inst in sorted(block.getInsts(), key=lambda inst: inst.getName()):
+        if inst.getMaster().getType() != "BLOCK":
+            continue
+        name = plain(inst.getName())
+        for pin, pattern, forward, window in (("clk0", WRITE_PINS, False, PLAN_WRITE_WINDOW),
+                                              ("clk1", READ_PINS, True, PLAN_READ_WINDOW)):
+            talkers = cone([iterm for iterm in inst.getITerms() if pattern.match(iterm.getMTerm().getName())], forward)
+            values = [late[f"{flop}/CLK"] for flop in talkers if f"{flop}/CLK" in late]
+            if not values or f"{name}/{pin}" not in late:
+                misses.append(f"{name}/{pin} has no registers or no arrival")
+                continue
+            offset = late[f"{name}/{pin}"] - statistics.mean(values)
+            if "tree" in broken and not misses and not lines:
+                offset -= 1.0
+            lines.append(f"{name}/{pin} {offset:+.3f}")
+            if not window[0] <= offset <= window[1]:
+                misses.append(f"{name}/{pin} {offset:+.3f} ns from its {len(values)} registers")
+    check("SRAM clock windows", not misses,
+          "; ".join(misses[:4]) if misses else f"{len(lines)} pins inside their windows (clk0 {PLAN_WRITE_WINDOW[0]:+.1f} "
+          f"to {PLAN_WRITE_WINDOW[1]:+.1f} ns of the registers that write, clk1 {PLAN_READ_WINDOW[0]:+.1f} to "
+          f"{PLAN_READ_WINDOW[1]:+.1f} ns of those that capture)")
+    for line in lines:
+        figure("SRAM clock pin", line)
+
+    count, longest = delay_chains(block)
+    if "tree" in broken:
+        longest += PLAN_DELAY_CHAIN + 3
+    check("delay buffers", longest <= PLAN_DELAY_CHAIN,
+          f"{count} delay buffers of the tree builder's balancing, {longest} in series at the longest, "
+          f"at most {PLAN_DELAY_CHAIN}")
 
 
 def main():
@@ -335,6 +447,8 @@ def main():
     parser.add_argument("--chains", help="scan_chains.txt of the scan stitching, checked beside the database")
     parser.add_argument("--max-util", type=float, help="highest utilization allowed, as a fraction")
     parser.add_argument("--spef", nargs=2, metavar=("SLOW", "FAST"), help="parasitics of a routed database")
+    parser.add_argument("--break", dest="break_", nargs="*", choices=["tree"],
+                        help="bad input: clock figures moved past each bound of the clock plan")
     parser.add_argument("--require-tree", action="store_true",
                         help="fail without a clock tree; implied by a database from 4_cts on")
     args = parser.parse_args()
@@ -359,7 +473,7 @@ def main():
         if direct is None:
             raise RuntimeError("clk_ch has no net")
         if not direct:
-            clock_figures(design, block, args.spef)
+            clock_figures(design, block, args.spef, args.break_ or [])
         elif expected:
             check("clock tree", False, f"{len(direct)} clock pins hang on the clk_ch port without a tree")
         else:

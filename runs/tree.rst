@@ -1,0 +1,124 @@
+Clock tree to a plan
+====================
+
+Release 1.0.2's ``clk_ch`` registers arrive at 5.27 ns mean at ss (its tree report, sign-off's
+extraction of the final layout), 4.49 to 5.83 ns. This record follows the tree stage from that
+tree to the one that the specification's clock plan describes. Every trial below was rebuilt
+from release 1.0.2's ``3_place.odb`` with four threads and read with placement parasitics at
+ss in mode ``func``, so its figures run about 5% above the final extracted ones (release
+1.0.2: 5.55 ns here against 5.27 ns there).
+
+Cause
+-----
+
+A trace of the tree stage's database from the port to every register (run tree-trials,
+``base``) showed:
+
+- The port buffer drove 1.6 mm of wire to the builder's root at the centre of the band, 0.60 ns
+  with 0.52 ns of slew, and each H-tree level below took 0.40 to 0.60 ns at ss.
+- The builder put the 161 clock gates on a tree of their own in clusters of up to four within
+  960 um, whose leaves averaged 2.86 mm of wire from the port.
+- Its latency balancer padded every branch to the latest one, 95 delay buffers in all: seven
+  in series ahead of the 873 ungated registers. The latest branches were the aligner's count
+  gate, which clocks two further gates with 341 and 11 registers (2.47 ns below its clock pin),
+  the front end's gate, whose 199 registers span 1,310 um from the ADC registers at the west
+  edge into the band (2.27 ns), and the detector's ACS gate (1.76 ns).
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - mean
+     - range
+     - ungated, gated
+     - delay buffers
+     - WNS after repair, tree / global route
+   * - base
+     - release 1.0.2's stage
+     - 5.55
+     - 4.61 to 6.24
+     - 5.61, 5.54
+     - 95
+     - +0.17 / +0.29
+   * - A
+     - builder options: gates 10 within 150 um, registers 24 within 60 um, clkbuf_8 and clkbuf_16, no dummy loads
+     - 5.56
+     - 4.82 to 6.59
+     - 5.92, 5.50
+     - 77
+     - +0.23 / not run
+   * - C, C2, C3
+     - as A without the balancer (``-no_insertion_delay``), register clusters of 24, 40, 60
+     - 4.55 to 4.65
+     - 3.09 to 6.03
+     - 3.51 to 3.74, 4.71 to 4.80
+     - 0
+     - +0.35 to +0.44 / not run
+   * - B
+     - C with four clkbuf_16 repeaters from the port to the centre
+     - 5.45
+     - 4.19 to 6.86
+     - 4.39, 5.62
+     - 0
+     - +0.31 / not run
+   * - D, D2, D4
+     - own levels (centre, halves, eight columns, ribs, taps) with gates at the taps, the builder below
+     - 4.39 to 4.50
+     - 3.16 to 5.52
+     - 3.93 to 4.20, 4.45 to 4.55
+     - 0
+     - +0.62 to +0.82 / +0.48 (D4)
+   * - D3, F
+     - one level of own leaves below every gate
+     - 4.50, 4.55
+     - 3.16 to 5.92
+     - 3.93, 4.60
+     - 0, 2
+     - +0.70, +0.32 / +0.24 (F)
+   * - G
+     - D2 with the deep gates held back and joined
+     - 4.36
+     - 3.18 to 5.43
+     - 4.00, 4.42
+     - 0
+     - +0.89 / +0.39
+   * - E3, P2
+     - A with the deep gates held back, their branches built by the hook and joined at the mean
+     - 4.56
+     - 3.70 to 5.38
+     - 4.86 to 4.91, 4.51 to 4.53
+     - 34
+     - +0.29 / +0.44 (P2)
+
+The trials say three things. Each ``clkbuf_16`` stage costs 0.40 to 0.50 ns at ss whether it
+drives two long branches or many short ones, so own levels (D) or one-level leaves (F) do not
+shorten the tree: a gate that drives its leaves directly gets a slow output instead. Without a
+balance the ungated registers run 1.0 to 1.3 ns ahead of the gated ones (C, D, G), and the
+range reaches 2.2 to 2.9 ns, against 1.6 ns balanced. With the balancer, the latest branch sets
+the latency of all, so the gain comes from taking the deep branches out of its reach.
+
+P2 is the tree stage as committed: A's options, the deep gates held back and joined at the
+mean, and the SRAM clock pins joined inside the plan's windows. It takes 1.0 ns off the mean
+and a third of the delay buffers, keeps the balanced range, and leaves more setup slack at
+global route than release 1.0.2's stage (+0.44 against +0.29 ns). Its mean of 4.56 ns with
+placement parasitics (about 4.3 ns extracted) misses the target of 4.0 ns; the depth that a
+balanced tree needs from the west pin to the far end of the band at 0.40 to 0.50 ns a stage is
+what limits it.
+
+Steps of the tree stage
+-----------------------
+
+- Kept: the held-back SRAM and test clock mux pins and their joins, now with the plan's
+  windows (``clk0`` 0.2 ns after the registers that write it, ``clk1`` 0.2 ns ahead of those
+  that capture its read data) in place of the mean of the flip-flops within 250 um; the SRAM
+  input buffers; the split of slow leaves at 0.20 ns, since the builder's leaves still reach
+  0.24 to 0.73 ns on some held-back branches before it (18 nets at P2); the long-wire repair;
+  the mode ``shift`` pass with its mux feed move; the ECO rounds' leaf split and mux feed move.
+- New: the deep gates held back, their branches built, and their joins measured and moved
+  until the gate's clock pin is within 0.1 ns of its target.
+- Changed: the port-register step takes the mean over every ``clk_ch`` register, as sign-off
+  does, not the port registers' own mean, and moves late registers as well as early ones.
