@@ -122,3 +122,30 @@ Steps of the tree stage
   until the gate's clock pin is within 0.1 ns of its target.
 - Changed: the port-register step takes the mean over every ``clk_ch`` register, as sign-off
   does, not the port registers' own mean, and moves late registers as well as early ones.
+
+The checks on a bad input
+-------------------------
+
+``make check-metrics`` holds the plan's bounds. Run on release 1.0.2's final database
+with sign-off's extraction of it (build of run release-1.0.2), the script agrees with
+that release's tree report and sign-off, and fails where the stock tree misses the plan::
+
+    FAIL port registers slow clk_ch: 85, 4.756 to 5.492 ns, worst 470 ps from the mean of
+      6251 registers, at most 300 ps (30 ps inside sign-off's 500 ps)
+    FAIL port registers slow pclk: 80, 2.793 to 3.555 ns, worst 621 ps from the mean of 87
+      registers, at most 500 ps (129 ps inside sign-off's 750 ps)
+    FAIL clock insertion: clk_ch registers at 5.273 ns mean at ss in mode func, at most 4.00
+    PASS clock spread: clk_ch registers from 4.485 to 5.834 ns, 1.349 ns, at most 1.35
+    FAIL SRAM clock windows: u_delay_line.u_ram_hi.u_macro/clk1 +0.437 ns from its 8
+      registers; u_histogram.u_ram_lead_b0_k0.u_macro/clk0 -0.375 ns from its 207 registers; ...
+    FAIL delay buffers: 97 delay buffers of the tree builder's balancing, 9 in series at the
+      longest, at most 4
+
+``make signoff`` also runs it with ``--break tree``, which moves the figures past every
+bound, and expects each of the five failures.
+
+The deep branches' leaves were first 80 um clusters. At P8 eight of them carried 36 to 47
+registers at 0.21 to 0.29 ns of clock slew, and the split of slow leaves then put the same
+cluster behind a ``clkbuf_8``, which made it slower. The committed stage takes 50 um, and
+splits slow leaves after the port-register step, so that a late register's moved buffer is
+split too where its wire is long.
