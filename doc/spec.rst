@@ -681,9 +681,13 @@ of its target or three rounds have passed:
 
 ``pclk`` has a ``buf_16`` beside the south pin and the test clock mux
 (``mux2_8``) at the centre of its 44 clock pins, with a builder tree of two to
-three levels behind it (2.23 ns at ss). In mode ``shift`` the mux input ``A1``
-joins the ``clk_ch`` tree at the ``clk_ch`` mean less that branch (about 2.3 ns),
-a tap that the gate tree offers, since its nets span 0.7 to 3.9 ns.
+three levels behind it (2.23 ns at ss from the mux). In mode ``shift`` the mux
+input ``A1`` joins the ``clk_ch`` tree at the ``clk_ch`` mean less the branch
+from its feed buffer to the ``pclk`` flip-flops, which the tree stage and the
+first ECO round measure in that mode. The feed's wire to the mux, the mux and the
+``pclk`` tree make that branch about 3.8 ns, so the only tap early enough is the
+port buffer's own net, 2.6 mm from the mux. A shallower ``pclk`` branch, or a mux
+nearer the west pin, is left to a later release.
 
 .. list-table::
    :header-rows: 1

@@ -149,3 +149,77 @@ registers at 0.21 to 0.29 ns of clock slew, and the split of slow leaves then pu
 cluster behind a ``clkbuf_8``, which made it slower. The committed stage takes 50 um, and
 splits slow leaves after the port-register step, so that a late register's moved buffer is
 split too where its wire is long.
+
+full-1.1: the first full run
+----------------------------
+
+Run full-1.1 is ``make signoff RECORD=1`` at commit 4b1f45f in the working build, with
+synthesis and placement reused from earlier the same day (their inputs were unchanged)
+and every stage from the tree on run afresh, 21:10 to 22:50. ``make tree-report`` then
+read its final database with sign-off's extraction. Its sign-off gave::
+
+    SIGNOFF FAIL wqm (not signed off): 25 passed; failed: slack, clocks, electrical, rebuilt;
+      open: mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, final layout, sign-off's extraction
+     - release 1.0.2
+     - full-1.1
+   * - ``clk_ch`` registers at ss, mode ``func``: mean, range
+     - 5.273 ns, 4.485 to 5.834
+     - 4.340 ns, 3.108 to 5.178
+   * - ``clk_ch`` registers at ff
+     - 1.957 ns, 1.652 to 2.174
+     - 1.597 ns, 1.117 to 1.904
+   * - ``pclk`` registers at ss
+     - 3.081 ns, 2.933 to 3.733
+     - 3.386 ns, 3.269 to 3.770
+   * - SRAM clock pins at ss, ``clk0`` / ``clk1``
+     - 4.399 to 5.878 (both)
+     - 4.069 to 4.605 / 3.699 to 4.615
+   * - SRAM pins outside the plan's windows
+     - 12 (check-metrics on its layout)
+     - 9
+   * - delay buffers, longest in series
+     - 97, 9
+     - 35, 4
+   * - leaves over 0.20 ns at ss
+     - 0
+     - 0
+   * - clock power, workload at tt
+     - 11.96 mW
+     - 10.28 mW
+   * - port registers from the mean, ss
+     - 0.470 ns
+     - 0.799 ns
+   * - setup at ss / hold, sign-off
+     - +0.616 / +0.123 ns
+     - -0.804 / -0.136 ns
+   * - ECO clock work: leaf splits, mux feed moves
+     - 5 leaves (13 buffers), 1 move (1,488 um)
+     - 0 leaves, 1 move (2,628 um)
+
+The tree is 0.93 ns shallower and uses less clock power, but the layout fails sign-off,
+and release 1.0.2 stays the release. What failed, from sign-off's reports:
+
+- Setup at ss: one path, the recovery check from the reset synchronizer
+  ``u_rst_ch_sync.stage2`` to the front end's ``eq_sample`` registers, at -0.804 ns.
+  The front end is one of the held-back deep branches, joined early where its
+  registers' mean lands at the block's mean, and the reset synchronizer is ungated; the
+  hook balances clock arrival only, not this reset path.
+- Electrical: the input of ``clkbuf_leaf_14_clk_chport_buffer_net14117`` sees 0.983 ns
+  against 0.75 ns. The ECO round moved the test clock mux's feed onto the port buffer's
+  own net, 2,628 um from the mux, since in mode ``shift`` the branch behind the feed is
+  about 3.8 ns; that wire hangs on the trunk.
+- Clocks: the port registers lie up to 0.799 ns from the mean, against 0.5 ns. The
+  tree stage had held them within 0.15 ns with placement parasitics; its moved buffers
+  drive long wires, which routing made slower.
+- Spread: 2.07 ns against 1.35 ns, and nine SRAM pins outside their windows, the
+  ``clk0`` pins of the histogram up to 0.43 ns early.
+- ``rebuilt``: the committed views are release 1.0.2's; this run's were not committed.
+- ``make check-views`` failed 4 of 33: ``apb_pwdata[27]`` model against flat timing at
+  ss, 23 and 24 ps against 20 ps.
+
+``runs/signoff.csv`` keeps release 1.0.2's figures; this run's record was not kept.

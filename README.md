@@ -14,6 +14,35 @@ and two 1024x8 macros for the delay line.
 
 ![routed layout](runs/wqm_final.png)
 
+## Release 1.1 in progress
+
+Release 1.1 builds the `clk_ch` and `pclk` trees to the clock plan in the
+specification's "Floorplan and clocking". It is not released yet: the first full
+run of its flow is recorded below, and the clean release run at its commit is still
+to come. Release 1.0.2 stays the release, buildable from its tag.
+
+The tree stage (commit 4b1f45f) sets the tree builder's options (clock gates in
+clusters of up to 10 within 150 um, registers 24 within 60 um, no dummy loads),
+holds back the 28 gates whose branches would be far deeper than the rest, builds
+their branches in its own hook and joins them where their registers land at the
+mean, trims the balancer's delay buffers ahead of the ungated registers to the gated
+mean, joins the SRAM clock pins inside the plan's windows and holds the port
+registers to sign-off's mean. `runs/tree.rst` gives the trials behind it and
+`doc/design_review.rst` the review of the plan (rows 26 to 33).
+`make check-metrics` bounds the plan's figures, and `make tree-report` measures both
+clock pins of every SRAM.
+
+Run full-1.1 (`runs/tree.rst`), the first full run at 4b1f45f, gives a tree
+0.93 ns shallower at ss (4.340 ns mean against 5.273, from sign-off's extraction),
+35 delay buffers against 97 and 10.28 mW of clock power against 11.96, but its
+layout fails sign-off: setup -0.804 ns on the reset synchronizer's recovery path
+into the front end's held-back branch, 0.983 ns of slew on a trunk buffer's input
+behind the ECO's test clock mux feed, and port registers up to 0.799 ns from the
+mean. The spread is 2.07 ns against 1.35 ns and nine SRAM clock pins lie outside
+their windows. The flow at main therefore builds a layout that sign-off fails, and
+its views were not committed; the committed views are release 1.0.2's, so `rebuilt`
+fails at main until release 1.1 is built. Release 1.0.2 (below) is the block to use.
+
 ## Release 1.0.2
 
 Release 1.0.2 is commit 461322a, tagged `v1.0.2`. Run release-1.0.2
@@ -186,6 +215,14 @@ Open (the mutant check is the row in `signoff/pending`; the rest are weaknesses)
   parasitics, so five leaves of the gated `pclk` branches still cross the
   0.20 ns bar after routing, by up to 14 ps in release-1.0.1, and the first
   ECO round splits them.
+- Release 1.1's clock tree (commit 4b1f45f) misses the plan's insertion target,
+  4.340 ns mean at ss against 4.0 ns in run full-1.1 (a `clkbuf_16` stage takes
+  0.40 to 0.50 ns at ss and a balanced tree needs the depth of the 1.8 to 3.4 mm
+  from the west pin), and its layout fails sign-off in slack, clocks and
+  electrical, as the release 1.1 section says.
+- In mode `shift` the branch from the test clock mux's feed to the `pclk`
+  flip-flops is about 3.8 ns, so the ECO round moves the feed onto the port
+  buffer's own net, 2.6 mm from the mux, where its wire slows the trunk.
 
 ## Use
 
