@@ -95,7 +95,14 @@ cases of the other ten runs came out unchanged.
 Survivors that stand
 --------------------
 
-No input reaches mutants 2 and 27. Mutant 2 forwards a count between two
+The statements in this section, that no input reaches mutants 2 and 27 and
+that 25 of 30 is the most a test can reach, rest on reasoning from the RTL
+and on the instrumented simulation of the twelve runs described below. No
+proof of them was run (the frame-limited proofs quoted below concern
+mutants 20, 21 and 26 and stop short of a verdict), so they are a reasoned
+claim, not a proved one.
+
+By that reasoning no input reaches mutants 2 and 27. Mutant 2 forwards a count between two
 events of the leading-edge table in consecutive cycles. The run filter gives
 every bit of a 1T run inside a session the value of the bit before it, so
 edges are at least 2 bits apart and leading edges at least 4. An edge is
@@ -139,8 +146,8 @@ the acquisition's bit position from the cycle before the session's sync,
 which differs only if ``DELAY`` bit 0 changes there, and the flush of that
 write cancels the acquisition.
 
-With the draw fixed, 25 of 30 is the most that a test can reach, so no
-further attempt was made.
+With the draw fixed, 25 of 30 is, by the reasoning above and not by a
+proof, the most that a test can reach, so no further attempt was made.
 
 Checks and what was not run
 ---------------------------
