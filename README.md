@@ -201,7 +201,8 @@ Open (the mutant check is the row in `signoff/pending`; the rest are weaknesses)
 - Mutants: 25 of 30 caught over all modules in run mh-1, and again in
   release-1.0, closure-2, release-1.0.1 and release-1.0.2 (bar 26); 18 of 20 in control logic pass their
   bar of 14. The five survivors change no output
-  that any input reaches: three drop a reset from registers that reload from
+  that any input reaches, by reasoning from the RTL and an instrumented
+  simulation of the twelve runs, not by a proof: three drop a reset from registers that reload from
   reset-held inputs before the reset ends, and two need events that the run
   filter and the boundary spacing keep from the margin unit
   (`runs/mutants.rst`).
