@@ -129,7 +129,7 @@ cts: $(STAMPS)/cts.done
 
 $(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
 	$(call hash_inputs,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(ROOT)/constraints/wqm_shift.sdc \
-		$(addprefix $(ROOT)/flow/,pre_cts.tcl post_cts.tcl shift_hold.tcl clock_repair.tcl tie_padding.tcl) $(BACKEND_CONFIG),)
+		$(addprefix $(ROOT)/flow/,pre_cts.tcl post_cts.tcl shift_hold.tcl clock_repair.tcl clock_trim.tcl tie_padding.tcl) $(BACKEND_CONFIG),)
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	$(ORFS) do-4_1_cts
@@ -196,7 +196,7 @@ ECO_RESULTS := $(BUILD)/results/sky130hd/wqm/eco
 eco: $(ECO_STAMPS)/eco.done
 
 $(ECO_STAMPS)/eco.inputs: $(STAMPS)/final.done $(STAMPS)/base-parasitics.done FORCE
-	$(call hash_inputs,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_common.tcl $(ROOT)/flow/clock_repair.tcl \
+	$(call hash_inputs,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ROOT)/flow/eco.tcl $(ROOT)/flow/eco_common.tcl $(ROOT)/flow/clock_repair.tcl $(ROOT)/flow/clock_trim.tcl \
 		$(ECO_SPEF)/ss_100C_1v60.spef $(ECO_SPEF)/ff_n40C_1v95.spef $(ROOT)/constraints/wqm_shift.sdc \
 		$(FINISH_CONFIG),)
 
@@ -230,7 +230,7 @@ eco2: $(ECO_STAMPS)/eco2.done
 
 $(ECO_STAMPS)/eco2.inputs: $(ECO_STAMPS)/eco-parasitics.done FORCE
 	$(call hash_inputs,$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(ROOT)/flow/eco_slew.tcl \
-		$(ROOT)/flow/eco_common.tcl $(ROOT)/flow/clock_repair.tcl $(ECO_SIGNOFF)/parasitics/ss_100C_1v60.spef \
+		$(ROOT)/flow/eco_common.tcl $(ROOT)/flow/clock_repair.tcl $(ROOT)/flow/clock_trim.tcl $(ECO_SIGNOFF)/parasitics/ss_100C_1v60.spef \
 		$(ECO_SIGNOFF)/parasitics/ff_n40C_1v95.spef $(ROOT)/constraints/wqm_func.sdc $(FINISH_CONFIG),)
 
 $(ECO_STAMPS)/eco2.done: $(ECO_STAMPS)/eco2.inputs

@@ -682,12 +682,37 @@ of its target or three rounds have passed:
 ``pclk`` has a ``buf_16`` beside the south pin and the test clock mux
 (``mux2_8``) at the centre of its 44 clock pins, with a builder tree of two to
 three levels behind it (2.23 ns at ss from the mux). In mode ``shift`` the mux
-input ``A1`` joins the ``clk_ch`` tree at the ``clk_ch`` mean less the branch
-from its feed buffer to the ``pclk`` flip-flops, which the tree stage and the
-first ECO round measure in that mode. The feed's wire to the mux, the mux and the
-``pclk`` tree make that branch about 3.8 ns, so the only tap early enough is the
-port buffer's own net, 2.6 mm from the mux. A shallower ``pclk`` branch, or a mux
-nearer the west pin, is left to a later release.
+input ``A1`` joins the ``clk_ch`` tree through a feed buffer. The feed's wire to
+the mux, the mux and the ``pclk`` tree make the branch from the feed to the
+``pclk`` flip-flops about 3.3 ns, so a feed that put them at the ``clk_ch`` mean
+would tap the port buffer's own net, 2.5 mm from the mux, and hang that wire on
+the trunk. The feed therefore takes the tree net, among those driven within
+1 mm of the mux, that brings the ``pclk`` flip-flops nearest the ``clk_ch``
+mean, on a ``clkbuf_16`` beside that net's driver; the tree stage and the first
+ECO round measure it in mode ``shift``. The mux stands at the south edge, 0.9 mm
+from the root, whose net is the earliest tap within that radius. Run full-1.1b
+took a radius of 600 um, in which no net is earlier than the leaves, and its
+``pclk`` flip-flops came 1.85 ns after the ``clk_ch`` mean in mode ``shift``
+once routed (0.93 ns at its tree stage), beyond sign-off's port window of
+1.5 ns in that mode. A ``pclk`` branch that stays late is taken by the lockup
+latch ahead of the ``pclk`` flip-flops in their chain, and the link out of them
+gains hold.
+
+Routing moves arrivals that the tree stage sets with placement parasitics,
+which take every clock wire as met3: release 1.1's first run (full-1.1) left
+the port registers 0.799 ns from the mean and nine SRAM clock pins outside
+their windows, where the tree stage had held them within 0.15 ns. The first ECO
+round therefore measures the routed layout with sign-off's extraction and
+trims it: an SRAM clock pin more than 0.25 ns from its target has its join
+buffer moved; a ``clk_ch`` port register more than 0.25 ns from the mean, and
+any ``clk_ch`` register more than 0.6 ns from it, moves. An early leaf (all of
+its registers early) gets a buffer ahead of its driver, other early registers
+one beside them, of ``clkbuf_4``, ``clkdlybuf4s25_1`` and ``clkdlybuf4s50_1``
+the one that brings them nearest the mean; a late leaf's driver moves onto the
+net above its own, and another late register onto the net that drives its
+leaf. Nothing moves past a clock gate. The second round repeats the trim on the
+first round's extraction, with 0.35 ns for the SRAM pins and the ``pclk`` port
+registers against the mean of all ``pclk`` registers as well.
 
 .. list-table::
    :header-rows: 1

@@ -245,14 +245,20 @@ proc ::wqm_split_slow_leaves { prefix } {
 }
 
 # the test clock mux's feed from clk_ch, in mode shift
-# Its buffer moves to the ungated tree net whose arrival puts the pclk flip-flops at the
-# mean of the clk_ch ones, with 1 ns per mm of distance counted against a far net. It
-# returns the nets whose pins changed.
+# Its buffer moves to the ungated tree net whose arrival puts the pclk flip-flops nearest the
+# mean of the clk_ch ones, among the nets driven within the radius of the mux, and takes a
+# clkbuf_16 for a wire over 200 um. Release 1.1's first run took the port buffer's own net,
+# 2.6 mm from the mux, and broke the clock slew limit on the trunk. The mux stands at the
+# south edge, 0.9 mm from the root of the tree, whose net is the earliest tap that sign-off's
+# port window in mode shift needs (the pclk flip-flops came 1.85 ns late behind a tap within
+# 600 um, run full-1.1b), so the radius is 1 mm. Where no net within it is early enough, the
+# pclk flip-flops stay late; the lockup latch ahead of them in their chain takes that, and
+# the hold repair of that mode the rest. It returns the nets whose pins changed.
 proc ::wqm_arrival { inst pin } {
   return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
 }
 
-proc ::wqm_move_mux_feed { tolerance } {
+proc ::wqm_move_mux_feed { tolerance { radius 1000 } } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set mux [$block findInst u_pclk_mux.u_cell]
@@ -331,11 +337,19 @@ proc ::wqm_move_mux_feed { tolerance } {
   foreach candidate $tree {
     lassign $candidate net nx ny arrival
     set length [expr { (abs($nx - [lindex $mux_xy 0]) + abs($ny - [lindex $mux_xy 1])) / double($dbu) }]
+    if { $length > $radius } {
+      continue
+    }
     set cost [expr { abs($arrival + 2e-4 * ($length - $now) - $target) + 1e-4 * $length }]
     if { $cost < $best_cost } {
       set best_cost $cost
       set best $candidate
     }
+  }
+  if { $best eq "NULL" } {
+    utl::info FLW 957 [format "pclk flip-flops %.3f ns from the clk_ch mean of %.3f ns; no tree net within %.0f um of the mux" \
+      $offset $clk_ch_mean $radius]
+    return {}
   }
   lassign $best net nx ny arrival
   set old_feed [[$feed_buffer findITerm A] getNet]

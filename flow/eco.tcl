@@ -28,6 +28,15 @@ global_route -start_incremental
 ::wqm_split_slow_leaves wqm_eco
 set touched [::wqm_move_mux_feed 0.1]
 
+# clock gates, clk_ch registers and SRAM clock pins, measured on the routed wires: the gates
+# first, since each moves its whole branch, and the SRAM pins last, since their targets
+# follow the registers that they talk to
+source $::env(WQM_FLOW)/clock_trim.tcl
+lappend touched {*}[::wqm_trim_gates clk_ch $::wqm_trim_gate]
+lappend touched {*}[::wqm_trim_ports clk_ch {^(adc_sample|rec_|pause_)}]
+lappend touched {*}[::wqm_trim_spread clk_ch]
+lappend touched {*}[::wqm_trim_srams]
+
 # data slew and capacitance, from the SPEF
 ::wqm_fix_slew 1
 ::wqm_fix_slew 2

@@ -73,74 +73,18 @@ foreach line [split $text "\n"] {
   utl::info FLW 973 [format "%s over its capacitance limit: buf_8 at (%.1f, %.1f)" $name $bx $by]
 }
 
-# port registers
-# Sign-off holds the clock arrival at each clock's port registers within 0.75 ns of their
-# mean. Closure-1 had eight pclk port registers up to 0.765 ns late, behind the clusters
-# that split slow leaves of the pclk tree, while none was more than 0.3 ns early. Where the
-# latest register lies over 0.6 ns after the mean, every port register more than 0.5 ns
-# ahead of the latest gets a clock buffer ahead of its pin, which moves the mean toward it.
-set port_registers [dict create]
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if { ![regexp {^(adc_sample|rec_|pause_|apb_)} [$bterm getName]] } {
-    continue
-  }
-  set input [expr { [$bterm getIoType] eq "INPUT" }]
-  set queue [list [$bterm getNet]]
-  while { $queue ne {} } {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] == $input } {
-        continue
-      }
-      set inst [$iterm getInst]
-      if { [regexp {^sky130_fd_sc_hd__(clk)?(buf|dlygate|clkdlybuf)} [[$inst getMaster] getName]] } {
-        lappend queue [[$inst findITerm [expr { $input ? "X" : "A" }]] getNet]
-      } elseif { [$inst findITerm CLK] ne "NULL" } {
-        set clock [get_property [lindex [get_property [get_pins [$inst getName]/CLK] clocks] 0] name]
-        dict set port_registers $clock [$inst getName] 1
-      }
-    }
-  }
-}
-dict for {clock names} $port_registers {
-  set sum 0.0
-  foreach name [dict keys $names] {
-    set sum [expr { $sum + [get_property [get_pins $name/CLK] arrival_max_rise] }]
-  }
-  set mean [expr { $sum / [dict size $names] }]
-  set latest 0.0
-  foreach name [dict keys $names] {
-    set latest [expr { max($latest, [get_property [get_pins $name/CLK] arrival_max_rise]) }]
-  }
-  set early [dict create]
-  foreach name [dict keys $names] {
-    if { $latest - $mean > 0.6 && [get_property [get_pins $name/CLK] arrival_max_rise] < $latest - 0.5 } {
-      dict lappend early [[[[ord::get_db_block] findInst $name] findITerm CLK] getNet] $name
-    }
-  }
-  set count 0
-  dict for {net members} $early {
-    set iterms {}
-    foreach name $members {
-      lappend iterms [[[ord::get_db_block] findInst $name] findITerm CLK]
-    }
-    foreach cluster [::wqm_clusters $iterms [expr { $::wqm_cluster_um * 1000 }]] {
-      lassign $cluster centre group
-      set loads {}
-      foreach iterm $group {
-        lappend loads [get_pins "[[$iterm getInst] getName]/CLK"]
-      }
-      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [$net getName]] -load_pins $loads \
-        -location [list [expr { [lindex $centre 0] / 1000.0 }] [expr { [lindex $centre 1] / 1000.0 }]] \
-        -buffer_name wqm_eco2_port_clkbuf
-      [[lindex $group 0] getNet] setSigType CLOCK
-      incr count [llength $group]
-    }
-  }
-  utl::info FLW 974 [format "%s: %d port registers at %.3f ns mean, latest %.3f ns, %d delayed" \
-    $clock [dict size $names] $mean $latest $count]
-}
+# SRAM clock pins and port registers
+# The first round trimmed them on the routed wires of the tree stage's layout. Measured again
+# on its own extraction, an SRAM pin is moved only where it is about to leave its window, and
+# the port registers of both clocks against the mean of all registers of their clock, as
+# sign-off takes it, in mode func.
+source $::env(WQM_FLOW)/clock_trim.tcl
+set ::wqm_trim_sram 0.35
+set touched [::wqm_trim_gates clk_ch $::wqm_trim_gate]
+lappend touched {*}[::wqm_trim_ports clk_ch {^(adc_sample|rec_|pause_)}]
+lappend touched {*}[::wqm_trim_ports pclk {^apb_}]
+lappend touched {*}[::wqm_trim_spread clk_ch]
+lappend touched {*}[::wqm_trim_srams]
 
 # Sizing up a driver shortens its paths, so hold is repaired again with a small margin.
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
@@ -149,4 +93,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-::wqm_finish $before {}
+::wqm_finish $before $touched

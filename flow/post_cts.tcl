@@ -5,11 +5,7 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(WQM_FLOW)/clock_repair.tcl
-
-proc ::wqm_center { inst } {
-  set box [$inst getBBox]
-  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-}
+source $::env(WQM_FLOW)/clock_trim.tcl
 
 # a point beside a pin, outside the macro that holds it
 proc ::wqm_beside { inst x y } {
@@ -25,14 +21,6 @@ proc ::wqm_beside { inst x y } {
     return [list [expr { [$edge xMin] - $margin }] $y]
   }
   return [list [expr { [$edge xMax] + $margin / 2 }] $y]
-}
-
-proc ::wqm_mean_arrival { insts } {
-  set sum 0.0
-  foreach inst $insts {
-    set sum [expr { $sum + [::wqm_arrival $inst CLK] }]
-  }
-  return [expr { $sum / [llength $insts] }]
 }
 
 proc ::wqm_clk_ch_mean { } {
@@ -208,63 +196,6 @@ proc ::wqm_join { inst_name pin net index } {
   return $buffer
 }
 
-# A clock buffer moves to the tree net whose arrival is nearest the one wanted at its input,
-# and beside that net's driver, so that the long wire to its sinks hangs on the buffer alone.
-# Distance counts at 0.2 ns per mm against the buffer's present wire.
-proc ::wqm_refeed { buffer want sinks_xy tree } {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [::wqm_center $buffer] bx by
-  set now [expr { (abs($bx - [lindex $sinks_xy 0]) + abs($by - [lindex $sinks_xy 1])) / double($dbu) }]
-  set best NULL
-  set best_cost 1e9
-  foreach candidate $tree {
-    lassign $candidate net nx ny arrival
-    set length [expr { (abs($nx - [lindex $sinks_xy 0]) + abs($ny - [lindex $sinks_xy 1])) / double($dbu) }]
-    set cost [expr { abs($arrival + 2e-4 * ($length - $now) - $want) + 1e-4 * $length }]
-    if { $cost < $best_cost } {
-      set best_cost $cost
-      set best $candidate
-    }
-  }
-  lassign $best net nx ny arrival
-  if { $net eq [[$buffer findITerm A] getNet] } {
-    return 0
-  }
-  utl::info FLW 947 [format "%s moved to %s at %.3f ns for %.3f" [$buffer getName] [$net getName] $arrival $want]
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $net
-  $buffer setLocation $nx $ny
-  if { abs($nx - [lindex $sinks_xy 0]) + abs($ny - [lindex $sinks_xy 1]) > 200 * $dbu } {
-    $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-  }
-  return 1
-}
-
-# the flip-flops behind a gate, through its buffers and any gates behind it
-proc ::wqm_behind { gate } {
-  set found {}
-  set queue [list [[$gate findITerm GCLK] getNet]]
-  while { $queue ne {} } {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      if { [$inst findITerm GCLK] ne "NULL" } {
-        lappend queue [[$inst findITerm GCLK] getNet]
-      } elseif { [$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL" } {
-        lappend queue [[$inst findITerm X] getNet]
-      } elseif { [string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]] } {
-        lappend found $inst
-      }
-    }
-  }
-  return $found
-}
-
-
 # deep gates
 # A first guess of 1.2 ns for the branch below the gate places it, then each round measures
 # the branch and moves the join buffer's input to the net that puts the registers at the mean.
@@ -314,45 +245,6 @@ foreach round {1 2 3} {
 # edge, and is placed 0.2 ns ahead of their mean, inside the window of -0.6 to +0.2 ns. The
 # mux input is placed at the flip-flop mean less the pclk branch, so that the pclk logic
 # shifts with the rest in mode shift.
-proc ::wqm_cone { iterms forward } {
-  set found [dict create]
-  set seen [dict create]
-  set queue {}
-  foreach iterm $iterms {
-    if { [$iterm getNet] ne "NULL" } {
-      lappend queue [$iterm getNet]
-    }
-  }
-  while { $queue ne {} } {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if { [dict exists $seen [$net getName]] } {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if { $forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if { [$master isBlock] } {
-        continue
-      } elseif { [string match sky130_fd_sc_hd__sdf* [$master getName]] } {
-        dict set found [$inst getName] $inst
-        continue
-      }
-      foreach other [$inst getITerms] {
-        if { ($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL" \
-            && [[$other getNet] getSigType] eq "SIGNAL" } {
-          lappend queue [$other getNet]
-        }
-      }
-    }
-  }
-  return [dict values $found]
-}
-
 set joined {}
 foreach held $::wqm_detached {
   lassign $held inst_name pin
@@ -363,17 +255,7 @@ foreach held $::wqm_detached {
   if { $inst eq $mux } {
     set target [expr { $clk_ch_mean - $pclk_branch }]
   } else {
-    set pins {}
-    foreach iterm [$inst getITerms] {
-      set name [[$iterm getMTerm] getName]
-      if { ($pin eq "clk0" && [regexp {^(din0|addr0|wmask0|csb0|web0)} $name]) \
-          || ($pin eq "clk1" && [string match dout1* $name]) } {
-        lappend pins $iterm
-      }
-    }
-    set registers [::wqm_cone $pins [expr { $pin eq "clk1" }]]
-    set offset [expr { $pin eq "clk0" ? 0.2 : -0.2 }]
-    set target [expr { ($registers ne {} ? [::wqm_mean_arrival $registers] : $clk_ch_mean) + $offset }]
+    set target [::wqm_sram_target $inst $pin $clk_ch_mean]
   }
   set box [[$inst findITerm $pin] getBBox]
   set net [::wqm_best_net $tree [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] \
@@ -402,7 +284,7 @@ foreach round {1 2 3} {
     }
     set box [[[$block findInst $inst_name] findITerm $pin] getBBox]
     set pin_xy [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-    if { [::wqm_refeed $buffer [expr { [::wqm_arrival $buffer A] - $excess }] $pin_xy $tree] } {
+    if { [::wqm_refeed $buffer [expr { [::wqm_arrival $buffer A] - $excess }] $pin_xy $tree] ne {} } {
       incr moved
     }
   }
@@ -586,7 +468,7 @@ foreach round {1 2 3} {
     if { abs($excess) < 0.1 } {
       continue
     }
-    if { [::wqm_refeed $buffer [expr { [::wqm_arrival $buffer A] - $excess }] [::wqm_center [lindex $registers 0]] $tree] } {
+    if { [::wqm_refeed $buffer [expr { [::wqm_arrival $buffer A] - $excess }] [::wqm_center [lindex $registers 0]] $tree] ne {} } {
       incr moved
     }
   }

@@ -16,7 +16,8 @@ estimate_parasitics -placement
 
 # test clock mux feed
 # The join after the tree chose the feed from arrivals in mode func. Measured here in mode
-# shift, it moves until the pclk flip-flops lie within 50 ps of the clk_ch mean.
+# shift, it moves to the tree net within 600 um of the mux that brings the pclk flip-flops
+# nearest the clk_ch mean, until they lie within 50 ps of it or no nearer net is left.
 foreach attempt {1 2 3} {
   if { [::wqm_move_mux_feed 0.05] eq {} } {
     break

@@ -1,0 +1,514 @@
+# Clock procedures shared by the tree stage and the ECO rounds, and the trim of the SRAM clock
+# pins and the port registers, which the ECO rounds repeat on the routed layout with sign-off's
+# own extraction. The tree stage places both with placement parasitics, which read long clock
+# wires as met3 alone; release 1.1's first run came out of routing with port registers 0.799 ns
+# from the mean (0.15 ns at the tree stage) and nine SRAM clock pins outside their windows.
+
+proc ::wqm_center { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+}
+
+proc ::wqm_mean_arrival { insts } {
+  set sum 0.0
+  foreach inst $insts {
+    set sum [expr { $sum + [::wqm_arrival $inst CLK] }]
+  }
+  return [expr { $sum / [llength $insts] }]
+}
+
+# A clock buffer moves to the tree net whose arrival is nearest the one wanted at its input,
+# and beside that net's driver, so that the long wire to its sinks hangs on the buffer alone.
+# Distance counts at 0.2 ns per mm against the buffer's present wire. It returns the net that
+# the buffer left, or {} where it stays.
+proc ::wqm_refeed { buffer want sinks_xy tree } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [::wqm_center $buffer] bx by
+  set now [expr { (abs($bx - [lindex $sinks_xy 0]) + abs($by - [lindex $sinks_xy 1])) / double($dbu) }]
+  set best NULL
+  set best_cost 1e9
+  foreach candidate $tree {
+    lassign $candidate net nx ny arrival
+    set length [expr { (abs($nx - [lindex $sinks_xy 0]) + abs($ny - [lindex $sinks_xy 1])) / double($dbu) }]
+    set cost [expr { abs($arrival + 2e-4 * ($length - $now) - $want) + 1e-4 * $length }]
+    if { $cost < $best_cost } {
+      set best_cost $cost
+      set best $candidate
+    }
+  }
+  lassign $best net nx ny arrival
+  set old [[$buffer findITerm A] getNet]
+  if { $net eq $old } {
+    return {}
+  }
+  utl::info FLW 947 [format "%s moved to %s at %.3f ns for %.3f" [$buffer getName] [$net getName] $arrival $want]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  $buffer setLocation $nx $ny
+  if { abs($nx - [lindex $sinks_xy 0]) + abs($ny - [lindex $sinks_xy 1]) > 200 * $dbu } {
+    $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  }
+  return $old
+}
+
+# the flip-flops in the fan-in (forward 0) or fan-out (forward 1) of the given pins, through
+# combinational cells
+proc ::wqm_cone { iterms forward } {
+  set found [dict create]
+  set seen [dict create]
+  set queue {}
+  foreach iterm $iterms {
+    if { [$iterm getNet] ne "NULL" } {
+      lappend queue [$iterm getNet]
+    }
+  }
+  while { $queue ne {} } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if { $forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { [$master isBlock] } {
+        continue
+      } elseif { [string match sky130_fd_sc_hd__sdf* [$master getName]] } {
+        dict set found [$inst getName] $inst
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if { ($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL" \
+            && [[$other getNet] getSigType] eq "SIGNAL" } {
+          lappend queue [$other getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# the flip-flops behind a gate, through its buffers and any gates behind it
+proc ::wqm_behind { gate } {
+  set found {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while { $queue ne {} } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [$inst findITerm GCLK] ne "NULL" } {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      } elseif { [$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL" } {
+        lappend queue [[$inst findITerm X] getNet]
+      } elseif { [string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]] } {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+# the registers that an SRAM clock pin talks to: the writers of its port 0 inputs for clk0,
+# the capture registers of its read data for clk1; and the pin's target arrival, 0.2 ns
+# after the writers' mean or 0.2 ns ahead of the capture registers' mean
+proc ::wqm_sram_target { inst pin fallback } {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if { ($pin eq "clk0" && [regexp {^(din0|addr0|wmask0|csb0|web0)} $name]) \
+        || ($pin eq "clk1" && [string match dout1* $name]) } {
+      lappend pins $iterm
+    }
+  }
+  set registers [::wqm_cone $pins [expr { $pin eq "clk1" }]]
+  set offset [expr { $pin eq "clk0" ? 0.2 : -0.2 }]
+  return [expr { ($registers ne {} ? [::wqm_mean_arrival $registers] : $fallback) + $offset }]
+}
+
+# the ungated nets of the clk_ch tree below the port, each with its driver's centre and the
+# arrival at that driver's output; nets that clock an SRAM are left out, so that no SRAM
+# clock hangs behind another's join
+proc ::wqm_tree_nets { { skip {} } } {
+  set tree {}
+  set queue [list [[[ord::get_db_block] findBTerm clk_ch] getNet]]
+  while { $queue ne {} } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] || $inst in $skip \
+          || ![string match sky130_fd_sc_hd__*buf_* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set out [[$inst findITerm X] getNet]
+      if { $out eq "NULL" } {
+        continue
+      }
+      set macro 0
+      foreach sink [$out getITerms] {
+        if { [[[$sink getInst] getMaster] isBlock] } {
+          set macro 1
+        }
+      }
+      if { !$macro } {
+        lappend tree [list $out {*}[::wqm_center $inst] [::wqm_arrival $inst X]]
+      }
+      lappend queue $out
+    }
+  }
+  return $tree
+}
+
+# the flip-flops behind the test clock mux, by name
+proc ::wqm_mux_cone { } {
+  set found [dict create]
+  set queue [list [[[ord::get_db_block] findInst u_pclk_mux.u_cell] findITerm X]]
+  set queue [list [[lindex $queue 0] getNet]]
+  while { $queue ne {} } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] } {
+        continue
+      } elseif { [string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]] } {
+        dict set found [$inst getName] 1
+      } elseif { [$inst findITerm GCLK] ne "NULL" } {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      } elseif { [$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL" } {
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# the mean arrival over the flip-flops of a clock in mode func, as sign-off takes it: for
+# clk_ch every flip-flop that clk_ch reaches except those behind the test clock mux, which
+# mode shift gives to clk_ch too; for pclk those behind the mux
+proc ::wqm_clock_mean { clock } {
+  set behind [::wqm_mux_cone]
+  set sum 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set clocks {}
+    foreach c [get_property [get_pins [$inst getName]/CLK] clocks] {
+      lappend clocks [get_property $c name]
+    }
+    if { $clocks eq {} || [dict exists $behind [$inst getName]] != ($clock eq "pclk") } {
+      continue
+    }
+    set sum [expr { $sum + [::wqm_arrival $inst CLK] }]
+    incr count
+  }
+  return [expr { $sum / $count }]
+}
+
+proc ::wqm_is_clock_buffer { inst } {
+  return [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]
+}
+
+# the flip-flops next to the ports whose names match the pattern, sorted by name
+proc ::wqm_port_registers { pattern } {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    if { ![regexp $pattern [$bterm getName]] } {
+      continue
+    }
+    set input [expr { [$bterm getIoType] eq "INPUT" }]
+    set queue [list [$bterm getNet]]
+    while { $queue ne {} } {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$net getITerms] {
+        # inputs fan out to their loads, outputs go back to their driver
+        if { [$iterm isOutputSignal] == $input } {
+          continue
+        }
+        set inst [$iterm getInst]
+        if { [regexp {^sky130_fd_sc_hd__(clk)?(buf|dlygate|clkdlybuf)} [[$inst getMaster] getName]] } {
+          lappend queue [[$inst findITerm [expr { $input ? "X" : "A" }]] getNet]
+        } elseif { [$inst findITerm CLK] ne "NULL" } {
+          dict set found [$inst getName] 1
+        }
+      }
+    }
+  }
+  set registers {}
+  foreach name [lsort [dict keys $found]] {
+    lappend registers [$block findInst $name]
+  }
+  return $registers
+}
+
+# trim on the routed layout
+# Each SRAM clock pin more than ::wqm_trim_sram from its target has its join buffer moved to
+# the tree net that brings it there. Registers more than a bound from the mean of their clock
+# (::wqm_trim_port for the port registers, ::wqm_trim_spread for all) move as well. An early
+# leaf, one whose registers are all early, gets a buffer ahead of its driver, and other early
+# registers one beside them; of clkbuf_4, clkdlybuf4s25_1 and clkdlybuf4s50_1 it takes the one
+# that brings them nearest the mean. A late leaf's driver moves onto the net above its own,
+# where that net's driver is a clock buffer within 300 um; another late register moves onto
+# the net that drives its leaf, where that driver lies within 100 um. Nothing moves past a
+# clock gate. Each returns the nets whose pins changed.
+set ::wqm_trim_sram 0.25
+set ::wqm_trim_port 0.25
+set ::wqm_trim_spread 0.6
+set ::wqm_trim_gate 0.4
+set ::wqm_trim_index 0
+
+proc ::wqm_trim_srams { } {
+  set block [ord::get_db_block]
+  set mean [::wqm_clock_mean clk_ch]
+  set tree [::wqm_tree_nets]
+  set touched {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach pin {clk0 clk1} {
+      set iterm [$inst findITerm $pin]
+      set target [::wqm_sram_target $inst $pin $mean]
+      set now [::wqm_arrival $inst $pin]
+      set excess [expr { $now - $target }]
+      set buffer [[::wqm_driver [$iterm getNet]] getInst]
+      utl::info FLW 981 [format "%s/%s at %.3f ns for %.3f, driven by %s" [$inst getName] $pin $now $target \
+        [$buffer getName]]
+      if { abs($excess) < $::wqm_trim_sram } {
+        continue
+      }
+      set box [$iterm getBBox]
+      set xy [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+      set old [::wqm_refeed $buffer [expr { [::wqm_arrival $buffer A] - $excess }] $xy $tree]
+      ::wqm_trim_update
+      if { $old ne {} } {
+        lappend touched $old [[$buffer findITerm A] getNet] [$iterm getNet]
+      }
+    }
+  }
+  utl::info FLW 982 "[llength $touched] nets changed by the SRAM clock trim"
+  return $touched
+}
+
+# With placement parasitics, as in a test of these steps on the tree stage's database, each
+# change needs a new estimate; with a SPEF read, the changed nets keep no parasitics.
+proc ::wqm_trim_update { } {
+  if { [info exists ::wqm_trim_estimate] && $::wqm_trim_estimate } {
+    estimate_parasitics -placement
+  }
+}
+
+proc ::wqm_trim_buffer { net loads location } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set name wqm_trim_clkbuf_$::wqm_trim_index
+  incr ::wqm_trim_index
+  set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net [$net getName] \
+    -load_pins $loads -location [list [expr { [lindex $location 0] / double($dbu) }] \
+    [expr { [lindex $location 1] / double($dbu) }]] -buffer_name $name -net_name ${name}_net]]
+  [[$inst findITerm X] getNet] setSigType CLOCK
+  ::wqm_trim_update
+  return $inst
+}
+
+proc ::wqm_earliest { insts } {
+  set worst 1e9
+  foreach inst $insts {
+    set worst [expr { min($worst, [::wqm_arrival $inst CLK]) }]
+  }
+  return $worst
+}
+
+# the inserted buffer takes the clock buffer or delay buffer that brings its registers' mean
+# nearest the mean of the clock
+proc ::wqm_trim_delay { buffer insts mean } {
+  set best ""
+  set best_error 1e9
+  foreach master {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1} {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    ::wqm_trim_update
+    set error [expr { abs([::wqm_mean_arrival $insts] - $mean) }]
+    if { $error < $best_error } {
+      set best_error $error
+      set best $master
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $best]
+  ::wqm_trim_update
+}
+
+proc ::wqm_trim_registers { clock registers bound label } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mean [::wqm_clock_mean $clock]
+  set touched {}
+  # out-of-bound registers by leaf net and side
+  set out [dict create]
+  foreach inst $registers {
+    set arrival [::wqm_arrival $inst CLK]
+    if { $arrival < $mean - $bound } {
+      dict lappend out [list [[$inst findITerm CLK] getNet] early] $inst
+    } elseif { $arrival > $mean + $bound } {
+      dict lappend out [list [[$inst findITerm CLK] getNet] late] $inst
+    }
+  }
+  set leaves 0
+  set single 0
+  dict for {key insts} $out {
+    lassign $key net side
+    set net_name [$net getName]
+    if { [::wqm_driver $net] eq "NULL" } {
+      continue
+    }
+    set driver [[::wqm_driver $net] getInst]
+    set sinks [::wqm_sinks $net]
+    set whole [expr { [llength $sinks] == [llength $insts] && [::wqm_is_clock_buffer $driver] }]
+    set input [$driver findITerm A]
+    if { $side eq "early" } {
+      if { $whole } {
+        set buffer [::wqm_trim_buffer [$input getNet] [get_pins "[$driver getName]/A"] [::wqm_center $driver]]
+        ::wqm_trim_delay $buffer $insts $mean
+      } else {
+        set buffer {}
+        foreach cluster [::wqm_clusters [lmap inst $insts {$inst findITerm CLK}] [expr { 30.0 * $dbu }]] {
+          lassign $cluster centre members
+          set loads [lmap iterm $members {get_pins "[[$iterm getInst] getName]/CLK"}]
+          set buffer [::wqm_trim_buffer $net $loads $centre]
+          ::wqm_trim_delay $buffer [lmap iterm $members {$iterm getInst}] $mean
+          incr single [llength $members]
+        }
+      }
+      if { $whole } {
+        incr leaves
+      }
+      utl::info FLW 985 [format "%s: %d early on %s (%s), now from %.3f ns against %.3f" $label [llength $insts] \
+        $net_name [expr { $whole ? "leaf" : "registers" }] [::wqm_earliest $insts] $mean]
+      continue
+    }
+    # late
+    if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+      utl::info FLW 983 [format "%s: %d late on %s behind %s; kept" $label [llength $insts] $net_name [$driver getName]]
+      continue
+    }
+    set upper [$input getNet]
+    set upper_driver [::wqm_driver $upper]
+    if { $whole && $upper_driver ne "NULL" && [::wqm_is_clock_buffer [$upper_driver getInst]] \
+        && [[[$upper_driver getInst] findITerm A] getNet] ne "NULL" } {
+      lassign [::wqm_center $driver] x y
+      lassign [::wqm_center [$upper_driver getInst]] ux uy
+      if { abs($x - $ux) + abs($y - $uy) <= 300 * $dbu } {
+        set top [[[$upper_driver getInst] findITerm A] getNet]
+        lappend touched $upper $top
+        $input disconnect
+        $input connect $top
+        ::wqm_trim_update
+        incr leaves
+        utl::info FLW 984 [format "%s: leaf %s late, its driver moved ahead of %s, registers now at %.3f ns against %.3f" \
+          $label $net_name [[$upper_driver getInst] getName] [::wqm_arrival [lindex $insts 0] CLK] $mean]
+        continue
+      }
+    }
+    lassign [::wqm_center $driver] dx dy
+    foreach inst $insts {
+      lassign [::wqm_center $inst] x y
+      if { abs($x - $dx) + abs($y - $dy) > 100 * $dbu } {
+        utl::info FLW 983 [format "%s: %s late, its leaf driver %s too far to pass; kept" $label [$inst getName] \
+          [$driver getName]]
+        continue
+      }
+      set clk [$inst findITerm CLK]
+      lappend touched $net $upper
+      $clk disconnect
+      $clk connect $upper
+      incr single
+    }
+    ::wqm_trim_update
+    utl::info FLW 984 [format "%s: %d late on %s moved ahead of %s, now at %.3f ns against %.3f" $label \
+      [llength $insts] $net_name [$driver getName] [::wqm_arrival [lindex $insts 0] CLK] $mean]
+  }
+  utl::info FLW 986 [format "%s: mean %.3f ns, %d leaves and %d registers moved" $label $mean $leaves $single]
+  return $touched
+}
+
+# the port registers of a clock, and every flip-flop of it
+proc ::wqm_trim_ports { clock pattern } {
+  return [::wqm_trim_registers $clock [::wqm_port_registers $pattern] $::wqm_trim_port "$clock port registers"]
+}
+
+proc ::wqm_trim_spread { clock } {
+  set behind [::wqm_mux_cone]
+  set registers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]] \
+        && [get_property [get_pins [$inst getName]/CLK] clocks] ne {} \
+        && [dict exists $behind [$inst getName]] == ($clock eq "pclk") } {
+      lappend registers $inst
+    }
+  }
+  return [::wqm_trim_registers $clock $registers $::wqm_trim_spread "$clock registers"]
+}
+
+# Clock gates whose registers lie, on the mean, more than the bound from the mean of the clock
+# move as a whole, so that their branch keeps its own balance: an early gate behind a buffer
+# ahead of its clock pin, a late one onto the net above its clock driver's, where that driver
+# is a clock buffer within 500 um. Only gates hanging on buffers of the clock's own tree move.
+proc ::wqm_trim_gates { clock bound } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mean [::wqm_clock_mean $clock]
+  set behind_mux [::wqm_mux_cone]
+  set touched {}
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { ![string match sky130_fd_sc_hd__sdlclkp* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set registers [::wqm_behind $inst]
+    if { $registers eq {} || [dict exists $behind_mux [[lindex $registers 0] getName]] != ($clock eq "pclk") } {
+      continue
+    }
+    set clk [$inst findITerm CLK]
+    set driver [::wqm_driver [$clk getNet]]
+    if { $driver eq "NULL" || ![::wqm_is_clock_buffer [$driver getInst]] } {
+      continue
+    }
+    set driver [$driver getInst]
+    set now [::wqm_mean_arrival $registers]
+    if { $now < $mean - $bound } {
+      set buffer [::wqm_trim_buffer [$clk getNet] [get_pins "[$inst getName]/CLK"] [::wqm_center $inst]]
+      ::wqm_trim_delay $buffer $registers $mean
+      incr moved
+    } elseif { $now > $mean + $bound } {
+      set upper [[$driver findITerm A] getNet]
+      lassign [::wqm_center $inst] x y
+      lassign [::wqm_center $driver] dx dy
+      if { $upper eq "NULL" || abs($x - $dx) + abs($y - $dy) > 500 * $dbu } {
+        utl::info FLW 987 [format "%s: gate %s late at %.3f ns against %.3f, behind %s; kept" $clock [$inst getName] \
+          $now $mean [$driver getName]]
+        continue
+      }
+      lappend touched [$clk getNet] $upper
+      $clk disconnect
+      $clk connect $upper
+      ::wqm_trim_update
+      incr moved
+    } else {
+      continue
+    }
+    utl::info FLW 988 [format "%s: gate %s with %d registers from %.3f ns to %.3f against %.3f" $clock [$inst getName] \
+      [llength $registers] $now [::wqm_mean_arrival $registers] $mean]
+  }
+  utl::info FLW 989 "$clock: $moved clock gates moved"
+  return $touched
+}
