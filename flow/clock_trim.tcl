@@ -27,8 +27,12 @@ proc ::wqm_refeed { buffer want sinks_xy tree } {
   set now [expr { (abs($bx - [lindex $sinks_xy 0]) + abs($by - [lindex $sinks_xy 1])) / double($dbu) }]
   set best NULL
   set best_cost 1e9
+  set own [[$buffer findITerm X] getNet]
   foreach candidate $tree {
     lassign $candidate net nx ny arrival
+    if { $net eq $own } {
+      continue
+    }
     set length [expr { (abs($nx - [lindex $sinks_xy 0]) + abs($ny - [lindex $sinks_xy 1])) / double($dbu) }]
     set cost [expr { abs($arrival + 2e-4 * ($length - $now) - $want) + 1e-4 * $length }]
     if { $cost < $best_cost } {
