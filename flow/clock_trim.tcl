@@ -265,8 +265,10 @@ proc ::wqm_port_registers { pattern } {
 # registers one beside them; of clkbuf_4, clkdlybuf4s25_1 and clkdlybuf4s50_1 it takes the one
 # that brings them nearest the mean. A late leaf's driver moves onto the net above its own,
 # where that net's driver is a clock buffer within 300 um; another late register moves onto
-# the net that drives its leaf, where that driver lies within 100 um. Nothing moves past a
-# clock gate. Each returns the nets whose pins changed.
+# the net that drives its leaf, where that driver lies within 100 um. A late move that does
+# not bring the registers nearer the mean is taken back, since one level of a gated branch
+# can be worth more than the excess. Nothing moves past a clock gate. Each returns the nets
+# whose pins changed.
 set ::wqm_trim_sram 0.25
 set ::wqm_trim_port 0.25
 set ::wqm_trim_spread 0.6
@@ -413,13 +415,23 @@ proc ::wqm_trim_registers { clock registers bound label } {
       lassign [::wqm_center [$upper_driver getInst]] ux uy
       if { abs($x - $ux) + abs($y - $uy) <= 300 * $dbu } {
         set top [[[$upper_driver getInst] findITerm A] getNet]
-        lappend touched $upper $top
+        set before [::wqm_mean_arrival $insts]
         $input disconnect
         $input connect $top
         ::wqm_trim_update
+        set after [::wqm_mean_arrival $insts]
+        if { abs($after - $mean) >= abs($before - $mean) } {
+          $input disconnect
+          $input connect $upper
+          ::wqm_trim_update
+          utl::info FLW 983 [format "%s: leaf %s late at %.3f ns against %.3f, %.3f ahead of %s; kept" $label \
+            $net_name $before $mean $after [[$upper_driver getInst] getName]]
+          continue
+        }
+        lappend touched $upper $top
         incr leaves
-        utl::info FLW 984 [format "%s: leaf %s late, its driver moved ahead of %s, registers now at %.3f ns against %.3f" \
-          $label $net_name [[$upper_driver getInst] getName] [::wqm_arrival [lindex $insts 0] CLK] $mean]
+        utl::info FLW 984 [format "%s: leaf %s late, its driver moved ahead of %s, registers from %.3f to %.3f ns against %.3f" \
+          $label $net_name [[$upper_driver getInst] getName] $before $after $mean]
         continue
       }
     }
@@ -432,14 +444,24 @@ proc ::wqm_trim_registers { clock registers bound label } {
         continue
       }
       set clk [$inst findITerm CLK]
-      lappend touched $net $upper
+      set before [::wqm_arrival $inst CLK]
       $clk disconnect
       $clk connect $upper
+      ::wqm_trim_update
+      set after [::wqm_arrival $inst CLK]
+      if { abs($after - $mean) >= abs($before - $mean) } {
+        $clk disconnect
+        $clk connect $net
+        ::wqm_trim_update
+        utl::info FLW 983 [format "%s: %s late at %.3f ns against %.3f, %.3f ahead of %s; kept" $label [$inst getName] \
+          $before $mean $after [$driver getName]]
+        continue
+      }
+      lappend touched $net $upper
       incr single
+      utl::info FLW 984 [format "%s: %s late, moved ahead of %s, from %.3f to %.3f ns against %.3f" $label \
+        [$inst getName] [$driver getName] $before $after $mean]
     }
-    ::wqm_trim_update
-    utl::info FLW 984 [format "%s: %d late on %s moved ahead of %s, now at %.3f ns against %.3f" $label \
-      [llength $insts] $net_name [$driver getName] [::wqm_arrival [lindex $insts 0] CLK] $mean]
   }
   utl::info FLW 986 [format "%s: mean %.3f ns, %d leaves and %d registers moved" $label $mean $leaves $single]
   return $touched
@@ -466,7 +488,8 @@ proc ::wqm_trim_spread { clock } {
 # Clock gates whose registers lie, on the mean, more than the bound from the mean of the clock
 # move as a whole, so that their branch keeps its own balance: an early gate behind a buffer
 # ahead of its clock pin, a late one onto the net above its clock driver's, where that driver
-# is a clock buffer within 500 um. Only gates hanging on buffers of the clock's own tree move.
+# is a clock buffer within 500 um, unless that brings them no nearer. Only gates hanging on
+# buffers of the clock's own tree move.
 proc ::wqm_trim_gates { clock bound } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -502,10 +525,17 @@ proc ::wqm_trim_gates { clock bound } {
           $now $mean [$driver getName]]
         continue
       }
-      lappend touched [$clk getNet] $upper
+      set lower [$clk getNet]
       $clk disconnect
       $clk connect $upper
       ::wqm_trim_update
+      if { abs([::wqm_mean_arrival $registers] - $mean) >= abs($now - $mean) } {
+        $clk disconnect
+        $clk connect $lower
+        ::wqm_trim_update
+        continue
+      }
+      lappend touched $lower $upper
       incr moved
     } else {
       continue

@@ -74,16 +74,15 @@ foreach line [split $text "\n"] {
 }
 
 # SRAM clock pins and port registers
-# The first round trimmed them on the routed wires of the tree stage's layout. Measured again
-# on its own extraction, an SRAM pin is moved only where it is about to leave its window, and
-# the port registers of both clocks against the mean of all registers of their clock, as
-# sign-off takes it, in mode func.
+# The first round trimmed the clock on the tree stage's routed wires and repaired hold in mode
+# shift after it. This round repairs hold in mode func only, so it moves no more than sign-off's
+# windows need: the port registers of both clocks more than 0.3 ns from the mean of all
+# registers of their clock, and SRAM pins more than 0.35 ns from their targets.
 source $::env(WQM_FLOW)/clock_trim.tcl
 set ::wqm_trim_sram 0.35
-set touched [::wqm_trim_gates clk_ch $::wqm_trim_gate]
-lappend touched {*}[::wqm_trim_ports clk_ch {^(adc_sample|rec_|pause_)}]
+set ::wqm_trim_port 0.3
+set touched [::wqm_trim_ports clk_ch {^(adc_sample|rec_|pause_)}]
 lappend touched {*}[::wqm_trim_ports pclk {^apb_}]
-lappend touched {*}[::wqm_trim_spread clk_ch]
 lappend touched {*}[::wqm_trim_srams]
 
 # Sizing up a driver shortens its paths, so hold is repaired again with a small margin.
