@@ -309,3 +309,105 @@ worked at ss and ff from the plan's own figures. Runs are recorded in
      - Distances corrected in the plan; the strip registers and ``clk1`` pins are
        reported against their window.
      - ``make tree-report`` (SRAM lines).
+
+Review of the clock trim
+------------------------
+
+The clock plan's amendment after run full-1.1b (the test clock mux feed within
+1 mm of the mux, and the trim of clock gates, registers and SRAM clock pins on
+the routed layout in both ECO rounds) was given, with the requirements only, to
+a reviewer who had no part in it, who worked the cases below from the plan's
+own figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 34
+     - The root's net puts the ``pclk`` flip-flops at the ``clk_ch`` mean at the
+       tree stage, and routing added 0.92 ns in run full-1.1b. A ``pclk`` port
+       register up to 0.5 ns from the ``pclk`` mean on top of a 1.0 ns offset
+       uses sign-off's whole 1.5 ns window in mode ``shift``.
+     - serious
+     - The first ECO round measures the feed on sign-off's extraction and moves
+       it within 1 mm; the tree report gives the ``pclk`` registers in mode
+       ``shift`` against the ``clk_ch`` mean, and sign-off bounds the window. The
+       feed is not repeated, since a ``clkbuf_16`` over 0.9 mm of met3 and met4
+       adds under 0.1 ns.
+     - ``make tree-report`` (mode ``shift``) and sign-off's clocks check, run
+       full-1.1c.
+   * - 35
+     - With the ``pclk`` flip-flops late in mode ``shift`` the lockup latch takes
+       the entry link, and the exit link gains hold; flip-flops left early would
+       need the exit link repaired.
+     - minor
+     - The plan stands. Hold in mode ``shift`` is repaired at the tree stage and
+       in the first ECO round for either sign.
+     - Sign-off hold in mode ``shift``.
+   * - 36
+     - In a capture pulse the ``clk_ch`` to ``pclk`` paths become synchronous,
+       and a direct path into a synchronizer's first stage could miss hold.
+     - minor
+     - Mode ``shift``'s constraints leave ``scan_en`` free, so capture paths,
+       these crossings among them, are timed and repaired in that mode already.
+     - Sign-off hold in mode ``shift``.
+   * - 37
+     - A trim moves the clock of registers whose scan links are timed only in
+       mode ``shift``.
+     - serious
+     - The first round trims and then repairs hold in mode ``shift``. The second
+       round, which repairs hold in mode ``func`` only, moves no more than the
+       port windows and SRAM pins need.
+     - Sign-off hold in both modes, run full-1.1c.
+   * - 38
+     - Hold buffers sized for an earlier arrival stay when a trim moves a
+       capture earlier, and the ECO rounds repair no setup.
+     - moderate
+     - The second round reports setup at ss in mode ``func``; sign-off judges it.
+       No setup repair is added, since the rounds change only clock pins and
+       hold buffers.
+     - Sign-off setup at ss, run full-1.1c.
+   * - 39
+     - Moves measured once add up, so a gate and one of its registers could both
+       be moved for the same excess.
+     - moderate
+     - Each move is timed again before the next, gates first, registers next and
+       SRAM pins last against their registers' new mean.
+     - The trim's own log lines in each round.
+   * - 40
+     - One level of the ``pclk`` tree is worth 0.65 to 1.1 ns, so a late port
+       register moved up one level overshoots.
+     - serious
+     - A late move that does not bring its registers nearer the mean is taken
+       back, and the thresholds are stated (0.25 ns in the first round, 0.3 ns
+       in the second).
+     - Sign-off's clocks check, run full-1.1c.
+   * - 41
+     - The plan's on-chip variation budget counted the clock paths only, while
+       the count write paths' data takes about 10 ns.
+     - moderate
+     - The budget now includes the data path (0.90 ns at ss) and the trim's
+       addition.
+     - Sign-off setup at ss.
+   * - 42
+     - Trim cells can lengthen a delay-buffer chain, and weak delay cells or
+       long join wires can break the clock slew limit.
+     - minor
+     - Each trim adds one stage, beside its registers or ahead of a leaf
+       driver, and the delay-buffer bound counts the balancer's chains. Sign-off
+       checks the slew of every clock pin.
+     - ``make check-metrics`` (delay buffers) and sign-off's electrical check.
+   * - 43
+     - Nothing measures the second round before sign-off, and a threshold that a
+       small change of extraction crosses can make two runs trim differently.
+     - moderate
+     - ``make signoff`` runs the tree report and ``make check-metrics`` on the
+       final layout. The release run repeats the trims exactly only if
+       extraction and routing repeat, which the clean run checks byte for byte.
+     - Release run at the release commit.
+

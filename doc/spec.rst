@@ -740,8 +740,13 @@ Sign-off's rule for port registers is 2% of the period or 300 ps, with macros
 and 1.5 ns in mode ``shift`` (20 MHz). Release 1.0.2 passed it with 0.470 ns.
 On-chip variation of 5% acts on the data path and on the clock paths after the
 point that launch and capture share. For the count write paths into ``din0`` that point is the root at about
-0.7 ns, so the cost is about 0.05 x (3.8 + 4.0), or 0.39 ns at ss, against
-0.05 x (4.6 + 4.5), or 0.46 ns, on release 1.0.2's tree.
+0.7 ns, so the clock paths cost about 0.05 x (3.8 + 4.0), or 0.39 ns at ss, against
+0.05 x (4.6 + 4.5), or 0.46 ns, on release 1.0.2's tree. Their data takes about
+10.2 ns at ss (``stage3_forward1_q`` to ``din0`` at the tree stage of run
+full-1.1b), which adds 0.51 ns, so the binding paths carry about 0.90 ns of
+on-chip variation at ss, against 0.97 ns on release 1.0.2's tree. A trim that
+moves a register or an SRAM pin onto a net further up parts launch and capture
+one stage higher and adds about 0.05 ns.
 
 Test
 ----

@@ -223,3 +223,50 @@ and release 1.0.2 stays the release. What failed, from sign-off's reports:
   ss, 23 and 24 ps against 20 ps.
 
 ``runs/signoff.csv`` keeps release 1.0.2's figures; this run's record was not kept.
+
+full-1.1b: routed arrivals and the ECO's clock loop
+---------------------------------------------------
+
+Run full-1.1b is ``make signoff`` in the working build at commit 2d3addb with
+uncommitted changes that became cb037ea, the mux feed radius then 600 um and the
+trim without its gate step, on a placement rebuilt from scratch the same
+morning. Its tree stage matched full-1.1's (4.508 ns mean with
+placement parasitics, 3.484 to 4.958 ns, every SRAM pin inside its window). Read
+with sign-off's extraction of the routed layout before any ECO (``5_route.odb``
+and the base extraction), the tree had moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at ss, mode ``func``
+     - tree stage, placement parasitics
+     - routed, sign-off's extraction
+   * - ``clk_ch`` mean
+     - 4.508 ns
+     - 4.229 ns
+   * - port registers, worst from the mean
+     - 0.15 ns
+     - 0.28 ns
+   * - ``g_macro[4]`` capture registers
+     - inside the range
+     - 5.41 ns (+1.18), behind three delay buffers whose 400 um wires routing
+       slowed
+   * - ``pclk`` flip-flops in mode ``shift``, from the ``clk_ch`` mean
+     - +0.93 ns
+     - +1.85 ns
+   * - setup at ss / recovery, worst
+     - +1.43 / +6.05 ns
+     - +0.41 / +5.53 ns
+
+The reset recovery that failed full-1.1 at -0.804 ns had +5.53 ns on this
+routed layout, so it came from that run's ECO rounds, not from the tree.
+
+The first ECO round's trim (before its later fixes) moved an SRAM join buffer
+onto its own output net, since the candidate nets included every net below the
+port. The static timer then spun on the clock loop, and the hold repair after it
+did not finish in 20 minutes, so the run was stopped there. The candidates now
+leave out every net that clocks an SRAM and the buffer's own output. The trim
+was then run alone on this database with the extraction (a copy outside the
+build), and moved 11 clock gates, 13 port registers in 6 leaves, 4 outlying
+registers and 8 SRAM joins, and the round's hold repair then ended at +0.15 ns.
+Its ``pclk`` feed moved to the root's net, 918 um from the mux (1.176 ns).
