@@ -90,16 +90,31 @@ proc ::wqm_fix_slew { round } {
     if { $worst <= $::wqm_split_bar } {
       continue
     }
+    # On a clock net the buffer takes only the slow sinks, halfway to them, so that the near
+    # sinks keep their arrival and the far ones lose the long wire; taking every sink had
+    # left a far leaf buffer of the gate tree at 0.98 ns in run full-1.1c.
+    set sinks [::wqm_sinks $net]
+    if { $clock } {
+      set slow {}
+      foreach iterm $sinks {
+        if { [::wqm_pin_slew $iterm] > $::wqm_slew_aim } {
+          lappend slow $iterm
+        }
+      }
+      if { $slow ne {} } {
+        set sinks $slow
+      }
+    }
     set pins {}
     set sx 0
     set sy 0
-    foreach iterm [::wqm_sinks $net] {
+    foreach iterm $sinks {
       lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       lassign [::wqm_iterm_xy $iterm] x y
       incr sx $x
       incr sy $y
     }
-    set n [llength [::wqm_sinks $net]]
+    set n [llength $sinks]
     lassign [::wqm_iterm_xy $driver] dx dy
     set mx [expr { ($dx + $sx / $n) / 2.0 / $dbu }]
     set my [expr { ($dy + $sy / $n) / 2.0 / $dbu }]
