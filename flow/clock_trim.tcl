@@ -265,7 +265,8 @@ proc ::wqm_port_registers { pattern } {
 # registers one beside them; of clkbuf_4, clkdlybuf4s25_1 and clkdlybuf4s50_1 it takes the one
 # that brings them nearest the mean. A late leaf's driver moves onto the net above its own,
 # where that net's driver is a clock buffer within 300 um; another late register moves onto
-# the net that drives its leaf, where that driver lies within 100 um. A late move that does
+# the net that drives its leaf, where that driver lies within 100 um and that net's pins meet
+# the clock pin slew bar. A late move that does
 # not bring the registers nearer the mean is taken back, since one level of a gated branch
 # can be worth more than the excess. Nothing moves past a clock gate. Each returns the nets
 # whose pins changed.
@@ -434,6 +435,14 @@ proc ::wqm_trim_registers { clock registers bound label } {
           $label $net_name [[$upper_driver getInst] getName] $before $after $mean]
         continue
       }
+    }
+    # A register may join the net above only where that net's pins already meet the clock
+    # pin slew bar; such nets drive buffer inputs, and registers moved onto them in run
+    # full-1.1c saw 404 ps of clock slew at tt against sign-off's 150 ps.
+    if { [::wqm_worst_clock_slew $upper] > $::wqm_clock_bar } {
+      utl::info FLW 983 [format "%s: %d late on %s, the net above at %.3f ns of slew; kept" $label [llength $insts] \
+        $net_name [::wqm_worst_clock_slew $upper]]
+      continue
     }
     lassign [::wqm_center $driver] dx dy
     foreach inst $insts {
