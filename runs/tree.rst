@@ -270,3 +270,51 @@ was then run alone on this database with the extraction (a copy outside the
 build), and moved 11 clock gates, 13 port registers in 6 leaves, 4 outlying
 registers and 8 SRAM joins, and the round's hold repair then ended at +0.15 ns.
 Its ``pclk`` feed moved to the root's net, 918 um from the mux (1.176 ns).
+
+full-1.1c: the trim in both ECO rounds
+--------------------------------------
+
+Run full-1.1c is ``make signoff`` at commit 2ada280 in a fresh clone with an
+empty build, 01:48 to 03:57 (synthesis and placement included). Its tree stage
+took the root's net for the test clock mux feed (918 um from the mux), and the
+first ECO round measured the ``pclk`` flip-flops 0.281 ns after the ``clk_ch``
+mean in mode ``shift`` on the routed wires. That round moved 16 clock gates, 4
+leaves and 13 registers toward the mean and 21 SRAM clock nets, and its hold
+repair in mode ``shift`` ended at +0.05 ns with 163 buffers. Sign-off gave::
+
+    SIGNOFF FAIL wqm (not signed off): 25 passed; failed: clocks, electrical, rebuilt,
+      record; open: mutants
+    fail port_skew/func/ss_100C_1v60/clk_ch: 0.5348 ns (at most 0.5),
+      u_decision.pause_sector[28]$_DFF_PN0_/CLK at 4.673, mean 4.138; 32 of 85 port registers over
+    fail slew/func/tt_025C_1v80: 403.79 ps (at most 150), u_delay_line.bits_q[0]$_DFF_PN0_/CLK;
+      12 of 6339 pins over
+    fail slew/func/ss_100C_1v60: 9 pins over; worst clkbuf_leaf_14_clk_chport_buffer_net14117/A
+      0.9807 ns (at most 0.75)
+
+Setup at ss was +0.643 ns and hold at ff +0.034 ns, with slack, DRC, LVS, IR
+drop, antennas and the function checks passing. ``make check-metrics`` on the
+final layout with sign-off's extraction: ``clk_ch`` registers at 4.345 ns mean,
+3.766 to 5.136 ns (1.370 ns), all 20 SRAM clock pins inside their windows, 35
+delay buffers with at most 4 in series, the ``clk_ch`` port registers 535 ps
+from the mean at ss and 192 ps at ff, the ``pclk`` ones 454 and 171 ps.
+``make check-views`` failed 1 of 32 checks (``rec_valid`` setup at ss, which only
+flat timing has a path for).
+
+Causes, from the final database and the round logs:
+
+- The twelve slow clock pins are the twelve registers that the trim moved, one
+  at a time, onto the net above their leaf. Those nets drive buffer inputs at
+  0.4 to 1.0 ns of slew at ss, which no register clock pin may see.
+- The gate tree's net ``clknet_2_1_0`` runs 900 um north to
+  ``clkbuf_leaf_14``. After the first round's reroute its slew was 0.849 ns, and
+  the second round's slew repair put a ``clkbuf_16`` halfway to the centre of all
+  nine sinks, beside the driver, which left the far leaf at 0.98 ns. That leaf
+  clocks the pause gate, whose ``pause_sector`` registers came 0.3 ns later than
+  the second round had measured them.
+- 46% of the routed clock wire lay on met1 and met2, at 5.7 times the
+  resistance of met3 and met4 that the tree stage's estimate assumes.
+
+Fixes for the next run: registers join the net above only where it meets the
+clock pin slew bar; the slew repair of a clock net buffers only its slow sinks,
+halfway to them; clock nets route on met3 and met4 (global route from
+``pre_global_route.tcl``, and the ECO rounds' incremental routes).
