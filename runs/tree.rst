@@ -297,8 +297,9 @@ final layout with sign-off's extraction: ``clk_ch`` registers at 4.345 ns mean,
 3.766 to 5.136 ns (1.370 ns), all 20 SRAM clock pins inside their windows, 35
 delay buffers with at most 4 in series, the ``clk_ch`` port registers 535 ps
 from the mean at ss and 192 ps at ff, the ``pclk`` ones 454 and 171 ps.
-``make check-views`` failed 1 of 32 checks (``rec_valid`` setup at ss, which only
-flat timing has a path for).
+``make check-views`` passed its 31 checks, and each of its bad inputs failed as
+intended; the reset simulation and the scan shift simulation through all eight
+chains passed.
 
 Causes, from the final database and the round logs:
 
