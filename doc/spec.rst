@@ -698,21 +698,35 @@ once routed (0.93 ns at its tree stage), beyond sign-off's port window of
 latch ahead of the ``pclk`` flip-flops in their chain, and the link out of them
 gains hold.
 
-Routing moves arrivals that the tree stage sets with placement parasitics,
-which take every clock wire as met3: release 1.1's first run (full-1.1) left
-the port registers 0.799 ns from the mean and nine SRAM clock pins outside
-their windows, where the tree stage had held them within 0.15 ns. The first ECO
-round therefore measures the routed layout with sign-off's extraction and
-trims it: an SRAM clock pin more than 0.25 ns from its target has its join
-buffer moved; a ``clk_ch`` port register more than 0.25 ns from the mean, and
-any ``clk_ch`` register more than 0.6 ns from it, moves. An early leaf (all of
-its registers early) gets a buffer ahead of its driver, other early registers
-one beside them, of ``clkbuf_4``, ``clkdlybuf4s25_1`` and ``clkdlybuf4s50_1``
-the one that brings them nearest the mean; a late leaf's driver moves onto the
-net above its own, and another late register onto the net that drives its
-leaf. Nothing moves past a clock gate. The second round repeats the trim on the
-first round's extraction, with 0.35 ns for the SRAM pins and the ``pclk`` port
-registers against the mean of all ``pclk`` registers as well.
+Clock nets route on met3 and met4 only, the layers whose resistance the tree
+stage's placement parasitics assume. Routed over all four layers, run
+full-1.1c put 46% of its clock wire on met1 and met2, at 5.7 times that
+resistance.
+
+Routing still moves arrivals that the tree stage sets with placement
+parasitics: release 1.1's first run (full-1.1) left the port registers
+0.799 ns from the mean and nine SRAM clock pins outside their windows, where the
+tree stage had held them within 0.15 ns. The first ECO round therefore measures
+the routed layout with sign-off's extraction and trims the tree, in this order:
+
+- a clock gate whose registers lie on average more than 0.4 ns from the mean
+  moves as a whole, an early one behind a buffer ahead of its clock pin, a late
+  one onto the net above its clock driver;
+- a ``clk_ch`` port register more than 0.25 ns from the mean, and any ``clk_ch``
+  register more than 0.6 ns from it, moves. An early leaf (all of its registers
+  early) gets a buffer ahead of its driver and other early registers one beside
+  them, of ``clkbuf_4``, ``clkdlybuf4s25_1`` and ``clkdlybuf4s50_1`` the one that
+  brings them nearest the mean. A late leaf's driver moves onto the net above
+  its own, and another late register onto the net that drives its leaf, where
+  that net already meets the clock pin slew limit;
+- an SRAM clock pin more than 0.25 ns from its target has its join buffer moved.
+
+Each move is timed before the next, a late move that brings its registers no
+nearer the mean is taken back, and nothing moves past a clock gate. The round
+then repairs hold in mode ``shift``, whose constraints time capture as well as
+shift. The second round, which repairs hold in mode ``func`` only, trims no more
+than the windows need: port registers of both clocks more than 0.3 ns from the
+mean of their clock, and SRAM pins more than 0.35 ns from their targets.
 
 .. list-table::
    :header-rows: 1
