@@ -59,10 +59,10 @@ netlists and SPEF are not committed.
 The first line of each committed view says that it is generated, by which
 target, and from which run or commit. The committed copies name commit 8077f6a,
 the last commit that changed the design or its flow, and the release run
-release-1.0.2 built them byte for byte; release 1.0.2 (tag ``v1.0.2``) holds
-them. Releases 1.0 (tag ``v1.0``, commit 0183440's views) and 1.0.1 (tag
-``v1.0.1``, commit 99d50fd's) hold models that carry the budgets' ``buf_2``
-inside their input arcs (below), and are replaced by 1.0.2. The views are
+release-1.0.2 built them byte for byte; release 1.0.2 (commit 461322a) holds
+them. Releases 1.0 (commit 5f1bd28, with commit 0183440's views) and 1.0.1
+(commit debaf80, with commit 99d50fd's) hold models that carry the budgets'
+``buf_2`` inside their input arcs (below), and are replaced by 1.0.2. The views are
 replaced from a later run as follows.
 
 .. code-block:: sh
