@@ -698,13 +698,9 @@ once routed (0.93 ns at its tree stage), beyond sign-off's port window of
 latch ahead of the ``pclk`` flip-flops in their chain, and the link out of them
 gains hold.
 
-Clock nets route on met3 and met4 only, the layers whose resistance the tree
-stage's placement parasitics assume. Routed over all four layers, run
-full-1.1c put 46% of its clock wire on met1 and met2, at 5.7 times that
-resistance.
-
-Routing still moves arrivals that the tree stage sets with placement
-parasitics: release 1.1's first run (full-1.1) left the port registers
+Clock nets route on met3 and met4 (the kit's lowest clock layer, set at the
+floorplan), apart from their pin access. Routing still moves arrivals that the
+tree stage sets with placement parasitics: release 1.1's first run (full-1.1) left the port registers
 0.799 ns from the mean and nine SRAM clock pins outside their windows, where the
 tree stage had held them within 0.15 ns. The first ECO round therefore measures
 the routed layout with sign-off's extraction and trims the tree, in this order:

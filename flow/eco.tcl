@@ -22,7 +22,6 @@ source $::env(WQM_FLOW)/clock_repair.tcl
 source $::env(WQM_FLOW)/eco_common.tcl
 set before [::wqm_snapshot]
 remove_fillers
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-met4
 global_route -start_incremental
 
 # clock leaves and the test clock mux's feed, should the tree have left either

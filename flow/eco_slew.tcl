@@ -21,7 +21,6 @@ source $::env(WQM_FLOW)/eco_common.tcl
 set ::wqm_slew_prefix wqm_eco2_slew
 set before [::wqm_snapshot]
 remove_fillers
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-met4
 global_route -start_incremental
 
 # data slew and capacitance

@@ -7,12 +7,6 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
-# Clock nets route on met3 and met4, whose resistance the tree stage's estimate assumes. Left
-# to all four layers, run full-1.1c put 46% of its clock wire on met1 and met2, with 5.7 times
-# the resistance, and the routed tree came out up to 0.5 ns from the one that the hooks had
-# balanced.
-set_routing_layers -clock met3-met4
-
 # Repair after global routing keeps 0.5 ns of setup in hand. The histogram's count buses
 # each reach four SRAMs across 2 mm of the die, and the antenna diodes that the hook after
 # routing puts on their SRAM inputs took 0.2 to 0.5 ns from them. Timing repair cannot run

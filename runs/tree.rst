@@ -312,10 +312,13 @@ Causes, from the final database and the round logs:
   nine sinks, beside the driver, which left the far leaf at 0.98 ns. That leaf
   clocks the pause gate, whose ``pause_sector`` registers came 0.3 ns later than
   the second round had measured them.
-- 46% of the routed clock wire lay on met1 and met2, at 5.7 times the
-  resistance of met3 and met4 that the tree stage's estimate assumes.
-
 Fixes for the next run: registers join the net above only where it meets the
 clock pin slew bar; the slew repair of a clock net buffers only its slow sinks,
-halfway to them; clock nets route on met3 and met4 (global route from
-``pre_global_route.tcl``, and the ECO rounds' incremental routes).
+halfway to them.
+
+A count of the routed clock wire by layer put 46% of it on met1 and met2, and
+commit 37ca30b set the clock nets to met3 and met4 in the global route hook on
+that reading. The platform's own settings already give clock nets met3 and
+met4 from the floorplan on, so the met1 and met2 segments are pin access, and
+run full-1.1d (below) routed exactly as full-1.1c did. The setting was taken
+out again.
