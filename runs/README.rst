@@ -252,3 +252,43 @@ come from ``signoff`` itself on that layout, as do those of the ECO and release 
      - 0
      - 455,280 um2 of cells, 51.43%
      - ``release.rst``
+   * - full-1.1
+     - 4b1f45f
+     - clock tree to the plan, whole sign-off (FAIL: slack, clocks, electrical, rebuilt)
+     - -0.804 (sign-off, reset recovery)
+     -
+     - -0.136
+     - 0
+     - 0
+     -
+     - ``tree.rst``
+   * - full-1.1b
+     - 2d3addb with changes
+     - first ECO round, stopped on a clock loop made by its trim
+     - +0.41 (routed, sign-off's extraction)
+     - 0
+     -
+     - 0
+     -
+     -
+     - ``tree.rst``
+   * - full-1.1c
+     - 2ada280
+     - fresh clone to GDS with the trim in both ECO rounds, whole sign-off (FAIL: clocks, electrical, rebuilt, record)
+     - +0.643 (sign-off)
+     - 0
+     - +0.034 (ff)
+     - 0
+     - 0
+     - 447,100 um2 of cells, 50.30%
+     - ``tree.rst``
+   * - full-1.1d
+     - b2d9a1f
+     - from global route, the trim's slew rule, whole sign-off (FAIL: clocks, electrical, rebuilt, record)
+     - +0.641 (sign-off)
+     - 0
+     - +0.027 (ff)
+     - 0
+     - 0
+     - 447,075 um2 of cells
+     - ``tree.rst``

@@ -299,7 +299,10 @@ delay buffers with at most 4 in series, the ``clk_ch`` port registers 535 ps
 from the mean at ss and 192 ps at ff, the ``pclk`` ones 454 and 171 ps.
 ``make check-views`` passed its 31 checks, and each of its bad inputs failed as
 intended; the reset simulation and the scan shift simulation through all eight
-chains passed.
+chains passed. Clock power in sign-off's workload run was 10.14 mW (release
+1.0.2: 11.96 mW). ``rebuilt`` fails because the committed views are release
+1.0.2's, and ``record`` because ``runs/signoff.csv`` holds release 1.0.2's
+figures (2,870 excepted endpoints against 2,866 here).
 
 Causes, from the final database and the round logs:
 
@@ -307,11 +310,13 @@ Causes, from the final database and the round logs:
   at a time, onto the net above their leaf. Those nets drive buffer inputs at
   0.4 to 1.0 ns of slew at ss, which no register clock pin may see.
 - The gate tree's net ``clknet_2_1_0`` runs 900 um north to
-  ``clkbuf_leaf_14``. After the first round's reroute its slew was 0.849 ns, and
-  the second round's slew repair put a ``clkbuf_16`` halfway to the centre of all
-  nine sinks, beside the driver, which left the far leaf at 0.98 ns. That leaf
-  clocks the pause gate, whose ``pause_sector`` registers came 0.3 ns later than
-  the second round had measured them.
+  ``clkbuf_leaf_14``. At 0.849 ns, the first round's slew repair put a
+  ``clkbuf_16`` halfway to the centre of all nine sinks, which lies beside the
+  driver, and the second round split that buffer's net again at the same spot
+  (0.953 ns), which left the far leaf at 0.98 ns. That leaf clocks the pause
+  gate, whose ``pause_sector`` registers came 0.3 ns later than the second round
+  had measured them.
+
 Fixes for the next run: registers join the net above only where it meets the
 clock pin slew bar; the slew repair of a clock net buffers only its slow sinks,
 halfway to them.
@@ -322,3 +327,65 @@ that reading. The platform's own settings already give clock nets met3 and
 met4 from the floorplan on, so the met1 and met2 segments are pin access, and
 run full-1.1d (below) routed exactly as full-1.1c did. The setting was taken
 out again.
+
+full-1.1d: the trim's slew rule
+-------------------------------
+
+Run full-1.1d is ``make signoff`` at commit b2d9a1f in full-1.1c's build, from
+the global route on (the stages before it were unchanged, and its tree stage
+rebuilt full-1.1c's database exactly). The routed layout before the ECO rounds
+equalled full-1.1c's, so the first round measured and trimmed exactly as there.
+The new rule kept the four port registers whose upper nets carried 0.43 and
+0.44 ns of slew where they were, and the second round kept the eight ``pclk``
+port registers it had moved in full-1.1c. Sign-off gave::
+
+    SIGNOFF FAIL wqm (not signed off): 25 passed; failed: clocks, electrical, rebuilt,
+      record; open: mutants
+    fail port_skew/func/ss_100C_1v60/clk_ch: 0.68735 ns (at most 0.5),
+      u_decision.pause_req$_DFF_PN0_/CLK at 4.835, mean 4.148; 1 of 85 port registers over
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, final layout, sign-off's extraction
+     - full-1.1c
+     - full-1.1d
+   * - setup at ss / hold at ff, both modes
+     - +0.643 / +0.034 ns
+     - +0.641 / +0.027 ns
+   * - ``clk_ch`` registers at ss: mean, range
+     - 4.345 ns, 3.766 to 5.136 (1.370)
+     - 4.355 ns, 3.752 to 5.192 (1.440)
+   * - ``clk_ch`` port registers from the mean, ss / ff
+     - 535 / 192 ps (32 over 500 ps, the pause gate's)
+     - 687 / 265 ps (1 over 500 ps, ``pause_req``)
+   * - register clock pins over 150 ps at tt
+     - 12
+     - 0
+   * - clock pins over 0.75 ns at ss, worst
+     - 7, 0.98 ns
+     - 7, 0.87 ns
+   * - SRAM clock pins inside their windows
+     - 20 of 20
+     - 20 of 20
+   * - clock power, workload at tt
+     - 10.14 mW
+     - 10.13 mW
+
+The rule removed the twelve slow register clock pins, but it also kept
+``pause_req`` late: the net above its leaf carried 0.43 ns, and the register
+ended 0.687 ns after the mean, the one port register over sign-off's 0.5 ns.
+The pause gate's own port registers came within 0.5 ns this time. The slew
+repair of a clock net that takes only its slow sinks made no difference to
+``clknet_2_1_0``, since all nine of its sinks were slow: both rounds split it
+as in full-1.1c (0.849 and 0.959 ns), and the far leaf ended at 0.87 ns, still
+over 0.75 ns.
+
+Both runs point at the tree stage. The builder's gate tree leaves long wires
+on its upper nets (``clkbuf_2_1_0`` drives nine sinks, one of them 900 um away),
+which the placement estimate reads as fast, and every gate behind such a wire
+drifts late once it is routed. ``repair_clock_nets -max_wire_length 500`` on
+full-1.1d's tree stage database found 38 clock nets over 500 um and put 62
+buffers on them, mostly ``clkbuf_2``, so a repeater rule of the tree stage's
+own (a ``clkbuf_16`` halfway along each clock wire over 500 um, ahead of the
+joins and the balance) is the next attempt; it was not run.

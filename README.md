@@ -14,38 +14,63 @@ and two 1024x8 macros for the delay line.
 
 ![routed layout](runs/wqm_final.png)
 
+## Releases
+
+| release | commit | built by | verdict |
+|---|---|---|---|
+| 1.0.2 | 461322a | run release-1.0.2, one clean `make signoff RECORD=1` at that commit | SIGNOFF OPEN (mutants), FAIL under `--release`; the block to use |
+| 1.0.1 | debaf80 | run release-1.0.1, the same way | FAIL under `--release` on mutants; models replaced by 1.0.2's |
+| 1.0 | 5f1bd28 | run release-1.0 at 3209009, views copied in | FAIL under `--release` on mutants; models replaced by 1.0.2's |
+
+A clone of this repository carries no tags, so releases are named by commit.
+Release 1.1 is not built yet (below).
+
 ## Release 1.1 in progress
 
 Release 1.1 builds the `clk_ch` and `pclk` trees to the clock plan in the
-specification's "Floorplan and clocking". It is not released yet: the first full
-run of its flow is recorded below, and the clean release run at its commit is still
-to come. Release 1.0.2 stays the release, buildable from its tag.
+specification's "Floorplan and clocking". It is not released: no run of its flow
+passes every check that release 1.0.2 passed yet, so no first full run has been
+committed and no clean release run has been made. Release 1.0.2 stays the block
+to use, and the committed views are still 1.0.2's, so `rebuilt` fails at main
+until release 1.1 is built.
 
-The tree stage (commit 4b1f45f) sets the tree builder's options (clock gates in
-clusters of up to 10 within 150 um, registers 24 within 60 um, no dummy loads),
-holds back the 28 gates whose branches would be far deeper than the rest, builds
-their branches in its own hook and joins them where their registers land at the
-mean, trims the balancer's delay buffers ahead of the ungated registers to the gated
-mean, joins the SRAM clock pins inside the plan's windows and holds the port
-registers to sign-off's mean. `runs/tree.rst` gives the trials behind it and
-`doc/design_review.rst` the review of the plan (rows 26 to 33).
-`make check-metrics` bounds the plan's figures, and `make tree-report` measures both
-clock pins of every SRAM.
+The tree stage (commit 4b1f45f) sets the tree builder's options, holds back the
+28 gates whose branches would be far deeper than the rest and joins them where
+their registers land at the mean, trims the balancer's delay buffers ahead of the
+ungated registers, and joins the SRAM clock pins inside the plan's windows. Since
+then the test clock mux feed taps the tree within 1 mm of the mux, and both ECO
+rounds trim the clock on the routed layout with sign-off's extraction: clock
+gates, port registers, outlying registers and SRAM clock pins
+(`flow/clock_trim.tcl`, commits cb037ea to b2d9a1f). `runs/tree.rst` records the
+trials and runs, and `doc/design_review.rst` the two reviews of the plan (rows 26
+to 43). `make check-metrics` bounds the plan's figures, and `make tree-report`
+measures both clock pins of every SRAM.
 
-Run full-1.1 (`runs/tree.rst`), the first full run at 4b1f45f, gives a tree
-0.93 ns shallower at ss (4.340 ns mean against 5.273, from sign-off's extraction),
-35 delay buffers against 97 and 10.28 mW of clock power against 11.96, but its
-layout fails sign-off: setup -0.804 ns on the reset synchronizer's recovery path
-into the front end's held-back branch, 0.983 ns of slew on a trunk buffer's input
-behind the ECO's test clock mux feed, and port registers up to 0.799 ns from the
-mean. The spread is 2.07 ns against 1.35 ns and nine SRAM clock pins lie outside
-their windows. The flow at main therefore builds a layout that sign-off fails, and
-its views were not committed; the committed views are release 1.0.2's, so `rebuilt`
-fails at main until release 1.1 is built. Release 1.0.2 (below) is the block to use.
+| figure, final layout, sign-off's extraction | release 1.0.2 | full-1.1 (4b1f45f) | full-1.1c (2ada280) | full-1.1d (b2d9a1f) |
+|---|---|---|---|---|
+| `clk_ch` registers at ss, mode `func`: mean, range | 5.273 ns, 4.485 to 5.834 | 4.340 ns, 3.108 to 5.178 | 4.345 ns, 3.766 to 5.136 | 4.355 ns, 3.752 to 5.192 |
+| SRAM clock pins outside the plan's windows | 12 | 9 | 0 | 0 |
+| delay buffers, longest in series | 97, 9 | 35, 4 | 35, 4 | 35, 4 |
+| clock power, workload at tt | 11.96 mW | 10.28 mW | 10.14 mW | 10.13 mW |
+| `clk_ch` port registers from the mean, ss | 0.470 ns | 0.799 ns | 0.535 ns | 0.687 ns |
+| setup at ss / hold at ff | +0.616 / +0.123 ns | -0.804 / -0.136 ns | +0.643 / +0.034 ns | +0.641 / +0.027 ns |
+| sign-off, besides `rebuilt`, `record` and mutants | pass | slack, clocks, electrical fail | clocks, electrical fail | clocks, electrical fail |
+
+Run full-1.1c met setup (+0.643 ns at ss, against 1.0.2's +0.616) with every SRAM
+clock pin inside its window, but sign-off failed on the pause gate's port registers
+(0.535 ns from the mean against 0.5), on twelve register clock pins that the trim
+had moved onto nets above their leaves (404 ps at tt against 150), and on a far
+leaf of the gate tree behind a 900 um wire (0.98 ns against 0.75). Run full-1.1d kept those
+registers where they were, which cleared the clock slew at tt, but left
+`pause_req` 0.687 ns after the mean, and the far leaf at 0.87 ns. Every other
+check that release 1.0.2 passed passed in both runs, DRC, LVS, IR drop,
+antennas, equivalence, gate simulation, the scan shift simulation, the reset
+simulation and `make check-views` among them. Figures come from each run's
+sign-off and `make check-metrics` on its final layout (`runs/tree.rst`).
 
 ## Release 1.0.2
 
-Release 1.0.2 is commit 461322a, tagged `v1.0.2`. Run release-1.0.2
+Release 1.0.2 is commit 461322a. Run release-1.0.2
 (`runs/release.rst`) built it with one uninterrupted `make signoff RECORD=1` in a
 fresh clone of 461322a beside the locked limits, with an empty build folder, so that
 no stage was reused, and nothing was copied into the clone. The hand-off views that
@@ -82,14 +107,14 @@ review row 25, and the weaknesses listed under "What is closed and what is open"
 
 ### Release 1.0.1
 
-Release 1.0.1 is commit debaf80, tagged `v1.0.1`, and is not signed off (SIGNOFF
+Release 1.0.1 is commit debaf80 and is not signed off (SIGNOFF
 FAIL on mutants under `--release`). Run release-1.0.1 built it in the same way, with
 nothing copied, and gave the same verdict; its layout is equal to release-1.0.2's
 byte for byte, and so is every figure below but those of the timing models.
 
 ### Release 1.0 and what changed since
 
-Release 1.0 is commit 5f1bd28, tagged `v1.0`, and is not signed off either (SIGNOFF
+Release 1.0 is commit 5f1bd28 and is not signed off either (SIGNOFF
 FAIL on mutants under `--release`). Its run, release-1.0 at commit 3209009, did not
 repeat the route of the run that had written the committed views, so its own views
 were copied into its clone after its views stage and before its checks, and 5f1bd28
@@ -216,14 +241,13 @@ Open (the mutant check is the row in `signoff/pending`; the rest are weaknesses)
   parasitics, so five leaves of the gated `pclk` branches still cross the
   0.20 ns bar after routing, by up to 14 ps in release-1.0.1, and the first
   ECO round splits them.
-- Release 1.1's clock tree (commit 4b1f45f) misses the plan's insertion target,
-  4.340 ns mean at ss against 4.0 ns in run full-1.1 (a `clkbuf_16` stage takes
-  0.40 to 0.50 ns at ss and a balanced tree needs the depth of the 1.8 to 3.4 mm
-  from the west pin), and its layout fails sign-off in slack, clocks and
-  electrical, as the release 1.1 section says.
-- In mode `shift` the branch from the test clock mux's feed to the `pclk`
-  flip-flops is about 3.8 ns, so the ECO round moves the feed onto the port
-  buffer's own net, 2.6 mm from the mux, where its wire slows the trunk.
+- Release 1.1 (above) is not built. Its best run, full-1.1c, misses the plan's
+  insertion target (4.345 ns mean at ss against 4.0 ns; a `clkbuf_16` stage
+  takes 0.40 to 0.50 ns at ss and a balanced tree needs the depth of the 1.8 to
+  3.4 mm from the west pin) and its spread (1.370 ns against 1.35), and fails
+  sign-off on the port registers of the pause gate and on a far leaf of the gate
+  tree, both behind a 900 um wire of the builder's gate tree. The next attempt
+  is a repeater rule for long clock wires at the tree stage (`runs/tree.rst`).
 
 ## Use
 
