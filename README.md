@@ -198,19 +198,19 @@ Closed:
 - The full RTL, the Python reference model, and the self-checking testbench
   with twelve runs, all passing on the RTL and on both netlists (`signoff`
   bench and gatesim).
-- The flow from a clean checkout to GDS (`make signoff`). The clock tree
-  stage now splits slow leaves, aligns the test clock mux feed in mode
-  `shift` and buffers long wires, and hold keeps 0.15 ns at the tree and
-  global route, so the two ECO rounds on the routed database (`make eco`,
-  `make eco2`) are left the last slew, hold, port-skew and SRAM-output
-  misses, and route only the nets that they change (`runs/closure.rst`).
-  Runs of one flow give equal layouts and views (closure-2, closure-2b
-  and release-1.0.1).
+- The flow from a clean checkout to GDS (`make signoff`), as of release
+  1.0.2 (`runs/closure.rst`): the two ECO rounds on the routed database
+  (`make eco`, `make eco2`) are left the last slew, hold, port-skew and
+  SRAM-output misses, and route only the nets that they change. Runs of one
+  flow give equal layouts and views (closure-2, closure-2b and
+  release-1.0.1). The flow at main builds release 1.1's tree, which does not
+  pass sign-off yet (above).
 - The hand-off views (`make views`): abstract, timing models at ss and ff
   from sign-off's extraction, netlists, SPEF, SDC. The abstract and the
   models are committed in `views/`, name commit 8077f6a (the last commit of
-  the design and its flow), and equal the ones that the release run
-  release-1.0.2 built. Releases 1.0 and 1.0.1 hold models with the
+  the design and its flow at release 1.0.2), and equal the ones that the
+  release run release-1.0.2 built. At main they are not rebuilt, since the
+  flow has changed since. Releases 1.0 and 1.0.1 hold models with the
   budgets' `buf_2` inside their input arcs.
   `make check-views` holds the models to flat timing and the abstract to the
   pin tables.
