@@ -222,7 +222,7 @@ Closed:
   chains, the four-state reset simulation, the layout metrics and the views
   check, each seen to fail on its bad input.
 
-Open (the mutant check is the row in `signoff/pending`; the rest are weaknesses):
+Open (`signoff/pending` holds the mutant check, and the port-register skew, clock slew, views and record of main's flow while release 1.1 is not built; the rest are weaknesses):
 - Mutants: 25 of 30 caught over all modules in run mh-1, and again in
   release-1.0, closure-2, release-1.0.1 and release-1.0.2 (bar 26); 18 of 20 in control logic pass their
   bar of 14. The five survivors change no output
