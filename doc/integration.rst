@@ -512,8 +512,8 @@ Resets and modes
 inside the block through a two-stage synchronizer, so both may come straight
 from the controller's reset logic. Either reset may be asserted alone. What the
 block does then is given in the specification (Clocks, resets and modes), and
-the outcome of APB transfers near either reset in the interface document
-(Reset behaviour).
+the minimum low time of ``rst_ch_n`` and the outcome of APB transfers near
+either reset in the interface document (Reset behaviour).
 
 The mode changes in this order:
 

@@ -205,7 +205,7 @@ bits return 0.
      - RO
      - 0
      - [0] ``LOCKED``, [1] ``OFFSET_VALID``, [6:2] ``OFFSET``,
-       [8] ``COMPLETED_VALID``
+       [8] ``COMPLETED_VALID``. ``OFFSET`` reads 0 while ``OFFSET_VALID`` is 0
    * - 0x00C
      - ``ERROR``
      - W1C
@@ -300,7 +300,14 @@ bits return 0.
 
 ``ERROR`` bits are set by the events that the specification names and
 cleared by writing 1. A set event in the same cycle as the clearing write
-wins. A write to ``DELAY`` always flushes, even with an unchanged value.
+wins. An accepted write to ``DELAY`` always flushes, even with an unchanged
+value.
+
+The fields of ``STATUS``, ``ERROR``, ``ACQ_MIN``, ``MISMATCHES``, ``DROPPED``
+and ``UNEVALUATED`` show each event no earlier than the cycle that the
+specification gives for it and at most 10 cycles later. The cycle within that
+bound is free, apart from ``STATUS.COMPLETED_VALID``, which changes in the
+cycle that the specification gives.
 
 Configuration registers act directly on the datapath. Software changes
 ``PHASE``, ``ADC_OFFSET``, ``GAIN``, ``COEF``, ``BIN_THk``, ``WEIGHT``,
@@ -340,6 +347,7 @@ Reset behaviour
 The ``clk_ch`` half raises a ready level when it is out of its own reset, out
 of the synchronous clear that ``presetn`` causes, and has seen the request low
 since then. The ``pclk`` half sees that level through a two-stage synchronizer.
+``rst_ch_n`` must stay low for at least 4 ``pclk`` cycles (100 ns).
 
 .. list-table::
    :header-rows: 1
@@ -366,8 +374,8 @@ since then. The ``pclk`` half sees that level through a two-stage synchronizer.
        reset
    * - transfer in progress when ``presetn`` asserts
      - abandoned; a write in it may or may not take effect
-   * - transfer starting in the first ``pclk`` cycle after a ``rst_ch_n``
-       pulse of at least 4 ``pclk`` cycles
+   * - transfer starting in the first ``pclk`` cycle after ``rst_ch_n``
+       rises
      - completes with ``apb_pslverr`` and no effect
    * - transfer starting 8 or more ``pclk`` cycles after ``rst_ch_n`` rises
      - performed
@@ -417,7 +425,8 @@ Requests that meet
    * - ``ERROR`` write and a new error in the same cycle
      - the error stays set
    * - ``DELAY`` write during a session
-     - the FIFO flushes, the sector at the output ends broken and is judged as
+     - the FIFO flushes, the sector in progress at the aligner in pair cycle
+       *w* + 1 (specification, Boundary events) ends broken and is judged as
        not evaluated, sectors in the FIFO are lost, ``ERROR.FLUSH`` is set
    * - ``rec_sync`` in the first cycle after ``rst_ch_n`` rises (cycle 0 or 1)
      - not taken; the first sync taken is in cycle 2

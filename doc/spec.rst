@@ -76,9 +76,11 @@ and ``pause_req`` is low; ``pause_sector`` reads 0.
 
 If ``rst_ch_n`` is high from cycle 0 on, the internal reset is released in
 cycle 2. The port registers take ``rec_*`` and ``adc_*`` from cycle 2, so a
-``rec_sync`` in cycle 2 is the first that can start a sector. A sector whose
-sync came earlier is never seen and gets no verdict. The APB half sees this
-reset through a handshake (interface document, Reset behaviour).
+``rec_sync`` in cycle 2 is the first that can start a sector. ``rec_valid``
+counts as high before cycle 2, so ``rec_valid`` already high in cycle 2 is not
+a rise. A sector whose sync came earlier is never seen and gets no verdict.
+The APB half sees this reset through a handshake (interface document, Reset
+behaviour).
 
 Reset of ``pclk`` alone
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -230,18 +232,20 @@ aligner in the pair cycle *c* in which ``2c + p = n + D`` with ``p`` = *D*
 mod 2, for its bit position *n*. So the boundary lies before window bit
 ``r[2c + p - D]``.
 
-A write to ``DELAY`` (any value, even the same) flushes the FIFO, clears the
-aligner's lock and kept offset, and ends the sector in progress at the
-aligner's output as a broken fall in the pair cycle after the write takes
-effect. Boundary events taken at the ports up to cycle *w* - 1 are flushed,
-and those from cycle *w* on are kept. The cycle count of the 2,048-cycle rule
-and the session at the ports are not reset. At the aligner the injected fall
-lies before bit 2(\ *w* + 1), and only if a session is open there.
-Boundaries waiting for their offset delay are dropped, and a flush wins over
-an acquisition outcome due in the same pair cycle. Sectors whose syncs were
-flushed produce nothing. ``ERROR.FLUSH`` is set if a flushed event existed or
-the session at the ports was open in cycle *w* - 1. The window holds the new
-delay's bits from 34 cycles after the write.
+A write to ``DELAY`` (any accepted value, even the same) flushes the FIFO and
+the aligner. A ``DELAY`` write performed in cycle *w* - 1 is seen from cycle
+*w*. Boundary events taken at the ports up to cycle *w* - 1 are flushed, and
+those from cycle *w* on are kept. The cycle count of the 2,048-cycle rule and
+the session at the ports are not reset. Up to pair cycle *w* the aligner keeps
+the old delay's window and its lock and takes the boundaries due then. The
+flush acts in pair cycle *w* + 1. If a session is open at the aligner, its
+sector in progress ends with a broken fall injected before bit 2(\ *w* + 1).
+Boundaries waiting for their offset delay are dropped, the lock and kept
+offset are cleared, and a flush wins over an acquisition outcome due in the
+same pair cycle. Sectors whose syncs were flushed produce nothing.
+``ERROR.FLUSH`` is set if a flushed event existed or the session at the ports
+was open in cycle *w* - 1. The window holds the new delay's bits from 34
+cycles after the write.
 
 A fall held back by the 2,048-cycle rule is cancelled if ``rec_valid`` rises
 again (which is itself a rule break), and the sector stays broken. Dropped
@@ -270,21 +274,24 @@ the lowest count and *c_end* the pair cycle of bit *m0* + 1055.
 * If *min* < ``ACQ_THRESHOLD`` otherwise, the offset becomes the lowest *j*
   with count *min*, the kept offset becomes valid, and the sector in progress
   is not evaluated.
-* If *min* >= ``ACQ_THRESHOLD``, the aligner is unlocked for the rest of the
-  session and the kept offset is unchanged.
+* If *min* >= ``ACQ_THRESHOLD``, the aligner is unlocked until the next
+  session starts and the kept offset is unchanged.
 
 The outcome takes effect in pair cycle *c_end* + 8, from which the new offset
 is used. ``ACQ_MIN`` takes *min* then. A session that ends before *c_end* + 8
-leaves lock and offset as they were.
+leaves lock and offset as they were. An acquisition with ``CTRL.ENABLE`` low
+in a pair cycle before *c_end* + 8 is abandoned and leaves ``ACQ_MIN``
+unchanged.
 
 The kept offset stays valid across sessions, so each session starts locked
 when it is valid. ``rst_ch_n``, a ``DELAY`` write and ``CTRL.ENABLE`` low clear
-it. While no kept offset is valid, offset 0 is used for the aligned stream,
-and after a failed acquisition the kept offset stays in use. Acquisition
-starts only if ``CTRL.ENABLE`` is high in the pair cycle of the sync. In the
-second case above, ``eval_ok`` is low in pair cycle *c_end* + 8 even when the
-new offset equals the old value. A fall that reaches the aligner with no
-session open is dropped.
+it. When ``CTRL.ENABLE`` falls, offset 0 is used from the pair cycle after the
+first one that sees ``CTRL.ENABLE`` low. While no kept offset is valid, offset
+0 is used for the aligned stream, and after a failed acquisition the kept
+offset stays in use. Acquisition starts only if ``CTRL.ENABLE`` is high in
+the pair cycle of the sync. In the second case above, ``eval_ok`` is low in
+pair cycle *c_end* + 8 even when the new offset equals the old value. A fall
+that reaches the aligner with no session open is dropped.
 
 ``MISMATCHES`` counts the aligned bits *m* in a session with
 *d[m]* != *ra[m]* while locked. It clears when a session's sync is presented
@@ -414,7 +421,7 @@ tables in cycle 1 after all of the sector's events, in order:
   the completed buffer, and the other buffer becomes active with all its
   valid bits clear before the next event reads. The completion (``COMPLETIONS``
   plus one, ``COMPLETED_SECTOR``, ``STATUS.COMPLETED_VALID``) is made in cycle
-  5, after the last write.
+  5, after the last write, so a read performed in cycle 5 or later returns it.
 * Otherwise: no swap. The active buffer's valid bits clear before the next
   event reads, discarding the sector's counts. If the sector was evaluated
   (so only ``CTRL.HOLD`` stopped the swap), ``DROPPED`` adds one.
@@ -455,8 +462,8 @@ while the last one is judged.
      - verdict: evaluated and ``score > THRESHOLD``, or not evaluated and
        ``CTRL.POLICY``. The score entry clears.
    * - 4
-     - ``pause_req`` high for one cycle, ``pause_sector`` takes the sector
-       number and holds it until the next request
+     - ``pause_req`` high for one cycle, and ``pause_sector`` carries the
+       sector number from that cycle until the next request
 
 A verdict of a sector that is not evaluated adds one to ``UNEVALUATED``.
 The worst case from the last event to ``pause_req`` is 4 cycles, within the
