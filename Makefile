@@ -339,7 +339,8 @@ check-metrics:
 		openroad -python -exit $(ROOT)/scripts/check_metrics.py --odb $(CHECK_ODB) \
 		--chains $(ROOT)/tests/cases/scan_chains_short.txt
 	$(if $(CHECK_SPEF),$(EXPECT_FAILURE) 'FAIL clock insertion' 'FAIL clock spread' 'FAIL SRAM clock windows' \
-		'FAIL delay buffers' 'FAIL port registers slow clk_ch' -- openroad -python -exit $(ROOT)/scripts/check_metrics.py \
+		'FAIL delay buffers' 'FAIL port registers slow clk_ch' 'FAIL SRAM signal input slew' \
+		'FAIL SRAM clock input slew' -- openroad -python -exit $(ROOT)/scripts/check_metrics.py \
 		--odb $(CHECK_ODB) --chains $(SCAN_CHAINS) --spef $(CHECK_SPEF) --break tree)
 
 # hand-off views and the whole sign-off

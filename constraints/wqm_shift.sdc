@@ -21,14 +21,22 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the SRAMs have a typical view only, which the slow and fast corners also use, so they take 10%
+# The SRAMs have a typical view only, which the slow and fast corners also use, so their
+# arcs and their setup and hold checks take 10%.
 set sram_cells [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_1kbyte_1rw1r_8x1024_8}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
+set_timing_derate -early 0.90 -cell_check $sram_cells
+set_timing_derate -late 1.10 -cell_check $sram_cells
 
-# The SRAM views limit addr0, addr1 and wmask0 to a 0.04 ns slew, which stops repair at the
-# slow corner, so the run-time views drop it. OpenSTA takes no limit on a pin, so this
-# design-wide limit is the one that holds the SRAM inputs.
+# The SRAM tables stop at 0.04 ns of input and clock slew, and the inputs are held to 0.06 ns
+# at the slow corner (0.08 ns in the tables' 10 to 90% terms), so every SRAM clock pin takes
+# 0.05 ns more setup and hold uncertainty for the edges beyond the tables.
+set sram_clock_pins [get_pins {*.u_macro/clk0 *.u_macro/clk1}]
+set_clock_uncertainty -setup [expr { 0.375 + 0.05 }] $sram_clock_pins
+set_clock_uncertainty -hold [expr { 0.05 + 0.05 }] $sram_clock_pins
+
+# design-wide slew limit; the SRAM inputs keep the tighter limit of their run-time views
 set_max_transition 0.75 [current_design]
 
 # port budgets from the mean clock arrival at the port registers

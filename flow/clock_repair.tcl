@@ -370,3 +370,60 @@ proc ::wqm_move_mux_feed { tolerance { radius 1000 } } {
   set best $net
   return [list $old_feed $best]
 }
+
+# long clock wires
+# The builder can leave a tree net with a sink far from its driver (clknet_2_1_0 reached
+# clkbuf_leaf_14 over 900 um, 0.87 ns of slew at ss), and a later slew repair beside the
+# driver then slows every sink. Sinks beyond the reach get a clkbuf_16 of their own halfway
+# to their centre, so that both wires are about half as long.
+proc ::wqm_repeat_long_clock_wires { reach prefix } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set long {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [::wqm_driver $net]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    lassign [::wqm_iterm_xy $driver] dx dy
+    set far {}
+    foreach iterm [::wqm_sinks $net] {
+      lassign [::wqm_iterm_xy $iterm] x y
+      if { abs($x - $dx) + abs($y - $dy) > $reach * $dbu } {
+        lappend far $iterm
+      }
+    }
+    if { $far ne {} } {
+      lappend long [list $net $driver $far]
+    }
+  }
+  set count 0
+  foreach item $long {
+    lassign $item net driver far
+    set pins {}
+    set sx 0
+    set sy 0
+    foreach iterm $far {
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lassign [::wqm_iterm_xy $iterm] x y
+      incr sx $x
+      incr sy $y
+    }
+    lassign [::wqm_iterm_xy $driver] dx dy
+    set n [llength $far]
+    set mx [expr { ($dx + $sx / $n) / 2.0 / $dbu }]
+    set my [expr { ($dy + $sy / $n) / 2.0 / $dbu }]
+    set name ${prefix}_$count
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [$net getName] \
+      -load_pins $pins -location [list $mx $my] -buffer_name $name -net_name ${name}_net]]
+    [[$buffer findITerm X] getNet] setSigType CLOCK
+    utl::info FLW 990 [format "%s: %d of its sinks beyond %.0f um, %s at (%.1f, %.1f)" [$net getName] $n $reach \
+      [$buffer getName] $mx $my]
+    incr count
+  }
+  utl::info FLW 991 "$count long clock wires given a repeater"
+  return $count
+}

@@ -7,6 +7,10 @@ set dbu [$block getDbUnitsPerMicron]
 source $::env(WQM_FLOW)/clock_repair.tcl
 source $::env(WQM_FLOW)/clock_trim.tcl
 
+# long clock wires, before the balance below measures the branches
+::wqm_repeat_long_clock_wires 500 clkbuf_reach
+estimate_parasitics -placement
+
 # a point beside a pin, outside the macro that holds it
 proc ::wqm_beside { inst x y } {
   set edge [$inst getBBox]
@@ -151,10 +155,10 @@ utl::info FLW 932 [format "clk_ch flip-flops at %.3f ns mean, pclk branch behind
   $clk_ch_mean $pclk_branch]
 
 # held-back clock pins
-# Each pin gets a clkbuf_4 beside it, fed from the tree net whose arrival best matches its
-# target, with 1 ns per mm of distance counted against a far net, since a long wire slows
-# every other sink of that net. Only nets driven within the given radius are taken, or the
-# nearest four.
+# Each pin gets a clock buffer beside it (a clkbuf_16 at an SRAM, a clkbuf_4 elsewhere), fed
+# from the tree net whose arrival best matches its target, with 1 ns per mm of distance
+# counted against a far net, since a long wire slows every other sink of that net. Only nets
+# driven within the given radius are taken, or the nearest four.
 set buffer_delay 0.4
 set join_index 0
 
@@ -184,7 +188,9 @@ proc ::wqm_join { inst_name pin net index } {
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin]
   set box [$iterm getBBox]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] "clkbuf_join_$index"]
+  # an SRAM clock pin takes the strongest clock buffer, to keep its slew near the SRAM's tables
+  set master [expr { [[$inst getMaster] isBlock] ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_4" }]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkbuf_join_$index"]
   set out [odb::dbNet_create $block "clknet_join_$index"]
   $out setSigType CLOCK
   [$buffer findITerm A] connect $net
@@ -298,8 +304,9 @@ estimate_parasitics -placement
 # SRAM input buffers
 # The SRAM inputs carry 0.06 um2 of gate area, so a long route into one broke the antenna
 # ratio and the repair stacked up to 66 diodes on a net, which then missed the slew limit by
-# 1.3 ns. Each input gets a buf_4 beside its pin, so that the long route ends at 0.25 um2 of
-# gate and only a few microns of wire reach the SRAM.
+# 1.3 ns. Each input gets a buf_8 beside its pin, so that the long route ends at a buffer's
+# gate and only a few microns of wire reach the SRAM. A buf_8 there gives 0.05 ns of slew at
+# the slow corner, inside the run-time views' 0.06 ns bound.
 estimate_parasitics -placement
 set sram_buffers 0
 foreach inst [$block getInsts] {
@@ -314,7 +321,7 @@ foreach inst [$block getInsts] {
     set box [$iterm getBBox]
     lassign [::wqm_beside $inst [expr { ([$box xMin] + [$box xMax]) / 2 }] \
       [expr { ([$box yMin] + [$box yMax]) / 2 }]] bx by
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [[$iterm getNet] getName] \
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [[$iterm getNet] getName] \
       -load_pins [get_pins [$inst getName]/$pin] \
       -location [list [expr { $bx / double($dbu) }] [expr { $by / double($dbu) }]] \
       -buffer_name sram_input_buffer

@@ -181,6 +181,37 @@ foreach inst [$block getInsts] {
   puts $line
 }
 
+# SRAM inputs: the worst slew of the signal and clock pins, and the worst setup and hold slack
+# of the SRAM checks
+set worst_slew [dict create signal {0.0 none} clock {0.0 none}]
+set sram_inputs {}
+foreach pin [get_pins {*.u_macro/*}] {
+  if { [get_property $pin direction] ne "input" } {
+    continue
+  }
+  set kind [expr { [regexp {/clk[01]$} [get_full_name $pin]] ? "clock" : "signal" }]
+  set slew [get_property $pin slew_max]
+  if { $slew > [lindex [dict get $worst_slew $kind] 0] } {
+    dict set worst_slew $kind [list $slew [get_full_name $pin]]
+  }
+  if { $kind eq "signal" } {
+    lappend sram_inputs $pin
+  }
+}
+set line [format "tree: %s %s sram inputs" $corner $mode]
+dict for {kind worst} $worst_slew {
+  append line [format ", %s slew %.3f ns at %s" $kind {*}$worst]
+}
+foreach side {max min} check {setup hold} {
+  set path [lindex [find_timing_paths -to $sram_inputs -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  if { $path eq "" } {
+    error "no $check path reaches an SRAM input"
+  }
+  append line [format ", %s %+.3f ns at %s" $check [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]]]
+}
+puts $line
+
 # the tree builder's delay buffers, and the longest run of them in series
 set delay_buffers 0
 set longest 0

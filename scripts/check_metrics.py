@@ -31,6 +31,7 @@ PLAN_WRITE_WINDOW = (-0.2, 0.6)
 PLAN_READ_WINDOW = (-0.6, 0.2)
 PLAN_PORT_WINDOW = {"clk_ch": 0.3, "pclk": 0.5}
 PLAN_DELAY_CHAIN = 4
+PLAN_SRAM_SLEW = 0.06
 WRITE_PINS = re.compile(r"(din0|addr0|wmask0|csb0|web0)(\[\d+\])?$")
 READ_PINS = re.compile(r"dout1(\[\d+\])?$")
 DELAY_BUFFER = re.compile(r"delaybuf_\d+")
@@ -254,6 +255,17 @@ return [join $lines "\n"]
 """
 
 
+SRAM_SLEWS_TCL = r"""
+set lines {}
+foreach pin [get_pins {*.u_macro/*}] {
+  if { [get_property $pin direction] eq "input" } {
+    lappend lines "[get_property $pin slew_max] [get_full_name $pin]"
+  }
+}
+return [join $lines "\n"]
+"""
+
+
 def tcl(design, command):
     # evalTclString hands a Tcl error back as its result, so each command runs under catch
     result = design.evalTclString(f"if {{[catch {{{command}}} message] == 1}} {{return \"TCL ERROR $message\"}} "
@@ -388,6 +400,28 @@ def clock_figures(design, block, spefs, broken):
                        f"({'within' if worst <= bar else 'beyond'} the sign-off bar of {1000 * bar:.0f} ps)")
     check("clock figures", True, f"measured at the {' and '.join(CORNER_LIBS)} corners")
     plan_bounds(block, arrivals, flop_names, ports, broken)
+    sram_slews(design, block, broken)
+
+
+def sram_slews(design, block, broken):
+    # every signal and clock input of every SRAM, at the worst of the two corners
+    slews = {}
+    for line in tcl(design, SRAM_SLEWS_TCL).splitlines():
+        value, pin = line.split(" ", 1)
+        slews[plain(pin)] = float(value) * 1e9
+    macros = [inst for inst in block.getInsts() if inst.getMaster().getType() == "BLOCK"]
+    expected = sum(1 for inst in macros for iterm in inst.getITerms()
+                   if iterm.getIoType() == "INPUT" and iterm.getSigType() not in ("POWER", "GROUND"))
+    if len(slews) != expected:
+        raise RuntimeError(f"{len(slews)} SRAM input slews read, {expected} SRAM inputs in the database")
+    if "tree" in broken:
+        slews = {pin: value + 0.03 for pin, value in slews.items()}
+    for kind, pins in (("signal", [pin for pin in slews if not re.search(r"/clk[01]$", pin)]),
+                       ("clock", [pin for pin in slews if re.search(r"/clk[01]$", pin)])):
+        worst = max(pins, key=slews.get)
+        check(f"SRAM {kind} input slew", slews[worst] <= PLAN_SRAM_SLEW,
+              f"{len(pins)} pins, worst {1000 * slews[worst]:.0f} ps at {worst}, at most "
+              f"{1000 * PLAN_SRAM_SLEW:.0f} ps")
 
 
 def plan_bounds(block, arrivals, flop_names, ports, broken):

@@ -10,6 +10,13 @@ from pathlib import Path
 VIEWS = ("lef", "lib", "gds", "verilog")
 ANTENNA = "ANTENNAGATEAREA 0.06 ;"
 SLEW_LIMIT = re.compile(r"^\s*max_transition\s*:\s*0\.04\s*;\s*\n", re.M)
+INPUT_GROUP = re.compile(r"^(\s*)(bus|pin)\((\w+)\)\{\s*\n((?:\s*\w+\s*:\s*[^;{}]*;\s*\n)*)", re.M)
+
+# The views limit addr0, addr1 and wmask0 to 0.04 ns, the top of their tables, which no cell
+# meets at the slow corner. Every signal input of the run-time views is held to this bound
+# instead (specification, Floorplan and clocking), so that the flow's repair keeps each SRAM
+# input near the tables' range.
+SLEW_BOUND = 0.06
 
 
 def installed_macros(kit):
@@ -49,11 +56,23 @@ def lef_with_antenna(text, name):
     return "".join(out), pins
 
 
-def liberty_without_slew_limit(text, name):
-    cleaned, count = SLEW_LIMIT.subn("", text)
-    if count == 0:
-        sys.exit(f"release: {name} Liberty has no 0.04 ns pin slew limit to remove")
-    return cleaned, count
+def liberty_with_slew_bound(text, name):
+    cleaned, removed = SLEW_LIMIT.subn("", text)
+    if removed == 0:
+        sys.exit(f"release: {name} Liberty has no 0.04 ns pin slew limit to replace")
+    bounded = []
+
+    def bound(match):
+        indent, _, pin, attributes = match.groups()
+        if not re.search(r"direction\s*:\s*input", attributes) or re.search(r"clock\s*:\s*true", attributes):
+            return match.group(0)
+        bounded.append(pin)
+        return f"{match.group(0)}{indent}    max_transition : {SLEW_BOUND};\n"
+
+    result = INPUT_GROUP.sub(bound, cleaned)
+    if removed > len(bounded) or not bounded:
+        sys.exit(f"release: {name} Liberty has {removed} slew limits but only {len(bounded)} inputs found to bound")
+    return result, bounded
 
 
 def main():
@@ -81,15 +100,15 @@ def main():
         lef_text, pins = lef_with_antenna(views["lef"][0].read_text(), name)
         (args.out / "lef" / f"{name}.lef").write_text(lef_text)
 
-        limits = 0
+        bounded = []
         for lib in views["lib"]:
-            lib_text, count = liberty_without_slew_limit(lib.read_text(), lib.name)
+            lib_text, pins_bounded = liberty_with_slew_bound(lib.read_text(), lib.name)
             (args.out / "lib" / lib.name).write_text(lib_text)
-            limits += count
+            bounded += pins_bounded
 
         shutil.copyfile(views["gds"][0], args.out / "gds" / f"{name}.gds")
         shutil.copyfile(views["verilog"][0], args.out / "verilog" / f"{name}.v")
-        manifest.append(f"{name}\t{pins} input pins with antenna area\t{limits} slew limits removed\t{len(views['lib'])} Liberty views")
+        manifest.append(f"{name}\t{pins} input pins with antenna area\tinputs {' '.join(bounded)} held to {SLEW_BOUND} ns\t{len(views['lib'])} Liberty views")
 
     # the withdrawn shape must not be reachable by any tool that reads this folder
     for path in sorted(args.out.rglob("*")):
