@@ -634,6 +634,11 @@ placement parasitics, from run tree-trials (``runs/tree.rst``).
      - 4.92 ns mean
      - 1.95 ns
 
+A tree net whose sinks lie more than 500 um from its driver gives those sinks a
+``clkbuf_16`` halfway to their centre before the balance. A longer wire misses
+the slew limit once routed, and a repair beside its driver would slow every
+sink of the net.
+
 Ordinary gates hang on the gate tree. A gate with a gate behind it (the
 aligner's count gate), more than 64 registers or registers spread over more
 than 600 um (28 gates: the front end, the two detector gates, the histogram's
@@ -657,10 +662,11 @@ the hook takes delay buffers out ahead of the register tree's root, the last
 first, while the ungated mean lies more than half a buffer's delay after the
 gated one.
 
-The SRAM clock pins are held back too and join the built tree through a
-``clkbuf_4`` beside the macro. The hook measures each pin and moves its buffer,
-beside the driver of an earlier or later tree net, until the pin is within 0.1 ns
-of its target or three rounds have passed:
+The SRAM clock pins are held back too. Each is driven by a ``clkbuf_16`` beside
+the macro (SRAM inputs, below), which joins the built tree through a
+``clkbuf_4``. The hook measures each pin and moves that join buffer, beside the
+driver of an earlier or later tree net, until the pin is within 0.1 ns of its
+target or three rounds have passed:
 
 .. list-table::
    :header-rows: 1
@@ -764,6 +770,49 @@ full-1.1b), which adds 0.51 ns, so the binding paths carry about 0.90 ns of
 on-chip variation at ss, against 0.97 ns on release 1.0.2's tree. A trim that
 moves a register or an SRAM pin onto a net further up parts launch and capture
 one stage higher and adds about 0.05 ns.
+
+SRAM inputs
+~~~~~~~~~~~
+
+The SRAM timing view is typical only. It indexes every delay and check table
+at input and clock slews of 1.25, 5 and 40 ps on 10 to 90% edges, and its
+setup (0.103 ns) and hold (-0.056 ns) are equal at all three. The cell
+library states slew on 20 to 80% edges, so a slew *S* of a cell is 1.33 *S* in
+the SRAM's terms. The view limits ``addr0``, ``addr1`` and ``wmask0`` to
+0.04 ns, which no sky130hd cell meets at ss (a ``buf_16`` into a 7 fF pin
+gives 0.05 ns). Every SRAM input is therefore driven from beside its pin and
+held to a bound near the tables' range, and the SRAM checks carry a margin for
+what lies beyond it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - driver of a signal input
+     - ``buf_8`` beside the pin
+     - 0.052 ns at ss into 7 fF and a few microns of wire, 0.033 ns at tt
+   * - driver of a clock pin
+     - ``clkbuf_16`` beside the pin, below the pin's join buffer
+     - 0.056 ns at ss, 0.035 ns at tt; the join buffer moves beside a tree net's
+       driver, and a pin that it drove over that wire saw up to 0.72 ns
+   * - slew at every SRAM input
+     - at most 0.06 ns at ss
+     - 0.08 ns in the tables' terms, 0.04 ns beyond their last index; at tt the
+       drivers give about 0.047 ns in those terms
+   * - setup and hold margin at every SRAM clock pin
+     - 0.05 ns of clock uncertainty above that of ``clk_ch``
+     - an edge slower than the table by Δ moves the point at which the macro
+       samples by at most half its 10 to 90% ramp, 0.625 Δ. With data and clock
+       both 0.04 ns beyond the table that is 0.05 ns
+   * - derate of the SRAM arcs and checks
+     - 10% early and late
+     - the typical view stands for the slow and fast corners
+
+The run-time views carry the 0.06 ns bound on every signal input, so that the
+flow's repair holds it, and the clock pins meet it by their driver. The layout
+metrics check holds both on the final layout at the slow corner.
 
 Test
 ----

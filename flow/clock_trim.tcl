@@ -138,8 +138,8 @@ proc ::wqm_sram_target { inst pin fallback } {
 }
 
 # the ungated nets of the clk_ch tree below the port, each with its driver's centre and the
-# arrival at that driver's output; nets that clock an SRAM are left out, so that no SRAM
-# clock hangs behind another's join
+# arrival at that driver's output; nets that clock an SRAM or its pin buffer are left out, so
+# that no SRAM clock hangs behind another's join
 proc ::wqm_tree_nets { { skip {} } } {
   set tree {}
   set queue [list [[[ord::get_db_block] findBTerm clk_ch] getNet]]
@@ -158,7 +158,7 @@ proc ::wqm_tree_nets { { skip {} } } {
       }
       set macro 0
       foreach sink [$out getITerms] {
-        if { [[[$sink getInst] getMaster] isBlock] } {
+        if { [[[$sink getInst] getMaster] isBlock] || [string match clkbuf_sram_pin* [[$sink getInst] getName]] } {
           set macro 1
         }
       }
@@ -290,7 +290,11 @@ proc ::wqm_trim_srams { } {
       set target [::wqm_sram_target $inst $pin $mean]
       set now [::wqm_arrival $inst $pin]
       set excess [expr { $now - $target }]
+      # the join above the pin's own buffer is the one that moves
       set buffer [[::wqm_driver [$iterm getNet]] getInst]
+      if { [string match clkbuf_sram_pin* [$buffer getName]] } {
+        set buffer [[::wqm_driver [[$buffer findITerm A] getNet]] getInst]
+      }
       utl::info FLW 981 [format "%s/%s at %.3f ns for %.3f, driven by %s" [$inst getName] $pin $now $target \
         [$buffer getName]]
       if { abs($excess) < $::wqm_trim_sram } {

@@ -155,10 +155,10 @@ utl::info FLW 932 [format "clk_ch flip-flops at %.3f ns mean, pclk branch behind
   $clk_ch_mean $pclk_branch]
 
 # held-back clock pins
-# Each pin gets a clock buffer beside it (a clkbuf_16 at an SRAM, a clkbuf_4 elsewhere), fed
-# from the tree net whose arrival best matches its target, with 1 ns per mm of distance
-# counted against a far net, since a long wire slows every other sink of that net. Only nets
-# driven within the given radius are taken, or the nearest four.
+# Each pin gets a clkbuf_4 beside it, fed from the tree net whose arrival best matches its
+# target, with 1 ns per mm of distance counted against a far net, since a long wire slows
+# every other sink of that net. Only nets driven within the given radius are taken, or the
+# nearest four.
 set buffer_delay 0.4
 set join_index 0
 
@@ -188,9 +188,7 @@ proc ::wqm_join { inst_name pin net index } {
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin]
   set box [$iterm getBBox]
-  # an SRAM clock pin takes the strongest clock buffer, to keep its slew near the SRAM's tables
-  set master [expr { [[$inst getMaster] isBlock] ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_4" }]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkbuf_join_$index"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] "clkbuf_join_$index"]
   set out [odb::dbNet_create $block "clknet_join_$index"]
   $out setSigType CLOCK
   [$buffer findITerm A] connect $net
@@ -199,6 +197,23 @@ proc ::wqm_join { inst_name pin net index } {
   lassign [::wqm_beside $inst [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]] bx by
   $buffer setLocation $bx $by
   $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# A join buffer moves beside the driver of the tree net that feeds it, so an SRAM clock pin
+# is driven by a clkbuf_16 beside it instead, which keeps its slew near the SRAM's tables
+# (0.06 ns at ss) wherever the join above it stands.
+proc ::wqm_sram_pin_buffer { inst pin } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set iterm [$inst findITerm $pin]
+  set box [$iterm getBBox]
+  lassign [::wqm_beside $inst [expr { ([$box xMin] + [$box xMax]) / 2 }] \
+    [expr { ([$box yMin] + [$box yMax]) / 2 }]] bx by
+  set location [list [expr { $bx / double($dbu) }] [expr { $by / double($dbu) }]]
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+    -net [[$iterm getNet] getName] -load_pins [get_pins [$inst getName]/$pin] -location $location \
+    -buffer_name clkbuf_sram_pin -net_name clknet_sram_pin]]
+  [[$buffer findITerm X] getNet] setSigType CLOCK
   return $buffer
 }
 
@@ -267,6 +282,9 @@ foreach held $::wqm_detached {
   set net [::wqm_best_net $tree [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] \
     $target $buffer_delay 150]
   set buffer [::wqm_join $inst_name $pin $net $join_index]
+  if { $inst ne $mux } {
+    ::wqm_sram_pin_buffer $inst $pin
+  }
   incr join_index
   lappend joined [list $inst_name $pin $target $buffer]
   utl::info FLW 933 [format "%s/%s fed from %s, target %.3f ns" $inst_name $pin [$net getName] $target]
