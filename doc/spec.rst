@@ -634,8 +634,9 @@ placement parasitics, from run tree-trials (``runs/tree.rst``).
      - 4.92 ns mean
      - 1.95 ns
 
-A tree net whose sinks lie more than 500 um from its driver gives those sinks a
-``clkbuf_16`` halfway to their centre before the balance. A longer wire misses
+A net of the builder's tree whose sinks lie more than 700 um from its clock
+buffer gives those sinks a ``clkbuf_16`` halfway to their centre before the
+balance. A longer wire misses
 the slew limit once routed, and a repair beside its driver would slow every
 sink of the net.
 

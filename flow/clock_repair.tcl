@@ -372,10 +372,11 @@ proc ::wqm_move_mux_feed { tolerance { radius 1000 } } {
 }
 
 # long clock wires
-# The builder can leave a tree net with a sink far from its driver (clknet_2_1_0 reached
-# clkbuf_leaf_14 over 900 um, 0.87 ns of slew at ss), and a later slew repair beside the
-# driver then slows every sink. Sinks beyond the reach get a clkbuf_16 of their own halfway
-# to their centre, so that both wires are about half as long.
+# The builder can leave a net of its tree with a sink far from its clock buffer
+# (clknet_2_1_0 reached clkbuf_leaf_14 over 900 um, 0.87 ns of slew at ss once routed), and
+# a later slew repair beside the driver slows every sink. Sinks beyond the reach get a
+# clkbuf_16 of their own halfway to their centre. The trunk from the port buffer is left as
+# it is, since a stage there would only delay the whole tree.
 proc ::wqm_repeat_long_clock_wires { reach prefix } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -385,7 +386,7 @@ proc ::wqm_repeat_long_clock_wires { reach prefix } {
       continue
     }
     set driver [::wqm_driver $net]
-    if { $driver eq "NULL" } {
+    if { $driver eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]] } {
       continue
     }
     lassign [::wqm_iterm_xy $driver] dx dy

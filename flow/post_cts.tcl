@@ -8,7 +8,7 @@ source $::env(WQM_FLOW)/clock_repair.tcl
 source $::env(WQM_FLOW)/clock_trim.tcl
 
 # long clock wires, before the balance below measures the branches
-::wqm_repeat_long_clock_wires 500 clkbuf_reach
+::wqm_repeat_long_clock_wires 700 clkbuf_reach
 estimate_parasitics -placement
 
 # a point beside a pin, outside the macro that holds it
