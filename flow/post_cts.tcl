@@ -282,14 +282,19 @@ foreach held $::wqm_detached {
   set net [::wqm_best_net $tree [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] \
     $target $buffer_delay 150]
   set buffer [::wqm_join $inst_name $pin $net $join_index]
-  if { $inst ne $mux } {
-    ::wqm_sram_pin_buffer $inst $pin
-  }
   incr join_index
   lappend joined [list $inst_name $pin $target $buffer]
   utl::info FLW 933 [format "%s/%s fed from %s, target %.3f ns" $inst_name $pin [$net getName] $target]
 }
 
+# SRAM clock pin buffers, after the joins, since insert_buffer needs parasitics of them
+estimate_parasitics -placement
+foreach item $joined {
+  lassign $item inst_name pin
+  if { $pin ne "A1" } {
+    ::wqm_sram_pin_buffer [$block findInst $inst_name] $pin
+  }
+}
 
 # Each SRAM pin's join is then measured and moved by the pin's distance from its target, at
 # most three times.
