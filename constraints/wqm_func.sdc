@@ -34,12 +34,12 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_timing_derate -early 0.90 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
-# The SRAM tables stop at 0.04 ns of input and clock slew, and the inputs are held to 0.06 ns
-# at the slow corner (0.08 ns in the tables' 10 to 90% terms), so every SRAM clock pin takes
-# 0.05 ns more setup and hold uncertainty for the edges beyond the tables.
+# The SRAM tables stop at 0.04 ns of input and clock slew, and the inputs are held to 0.08 ns
+# at the slow corner (0.107 ns in the tables' 10 to 90% terms), so every SRAM clock pin takes
+# 0.085 ns more setup and hold uncertainty for the edges beyond the tables.
 set sram_clock_pins [get_pins {*.u_macro/clk0 *.u_macro/clk1}]
-set_clock_uncertainty -setup [expr { 0.375 + 0.05 }] $sram_clock_pins
-set_clock_uncertainty -hold [expr { 0.05 + 0.05 }] $sram_clock_pins
+set_clock_uncertainty -setup [expr { 0.375 + 0.085 }] $sram_clock_pins
+set_clock_uncertainty -hold [expr { 0.05 + 0.085 }] $sram_clock_pins
 
 # design-wide slew limit; the SRAM inputs keep the tighter limit of their run-time views
 set_max_transition 0.75 [current_design]

@@ -560,7 +560,7 @@ list at build time, and a check fails on any netlist that instantiates it.
 The macros have a typical timing view only, which the slow and fast corners
 also use with a 10% derate on the macros' arcs and on their setup and hold
 checks. The view's tables stop at 0.04 ns of input and clock slew. Every SRAM
-input is held to 0.06 ns at ss, and every SRAM clock pin carries 0.05 ns more
+input is held to 0.08 ns at ss, and every SRAM clock pin carries 0.085 ns more
 setup and hold uncertainty than ``clk_ch`` for the edges beyond the tables
 (specification, SRAM inputs). Every figure that passes through a macro (its
 internal paths, its clock pins and its power) is therefore an estimate.

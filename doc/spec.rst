@@ -793,25 +793,27 @@ what lies beyond it.
      - derivation
    * - driver of a signal input
      - ``buf_8`` beside the pin
-     - 0.052 ns at ss into 7 fF and a few microns of wire, 0.033 ns at tt
+     - 0.052 ns at ss into 7 fF, 0.033 ns at tt; 0.06 to 0.07 ns at ss at the
+       tree stage with the pin's wire
    * - driver of a clock pin
      - ``clkbuf_16`` beside the pin, below the pin's join buffer
-     - 0.056 ns at ss, 0.035 ns at tt; the join buffer moves beside a tree net's
-       driver, and a pin that it drove over that wire saw up to 0.72 ns
+     - 0.056 ns at ss into 7 fF, 0.035 ns at tt; 0.07 to 0.075 ns at ss at the
+       tree stage. The join buffer moves beside a tree net's driver, and a pin
+       that it drove over that wire saw up to 0.72 ns
    * - slew at every SRAM input
-     - at most 0.06 ns at ss
-     - 0.08 ns in the tables' terms, 0.04 ns beyond their last index; at tt the
-       drivers give about 0.047 ns in those terms
+     - at most 0.08 ns at ss
+     - 0.107 ns in the tables' terms, 0.067 ns beyond their last index; at tt the
+       drivers give about 0.06 ns in those terms
    * - setup and hold margin at every SRAM clock pin
-     - 0.05 ns of clock uncertainty above that of ``clk_ch``
+     - 0.085 ns of clock uncertainty above that of ``clk_ch``
      - an edge slower than the table by Δ moves the point at which the macro
        samples by at most half its 10 to 90% ramp, 0.625 Δ. With data and clock
-       both 0.04 ns beyond the table that is 0.05 ns
+       both 0.067 ns beyond the table that is 0.083 ns
    * - derate of the SRAM arcs and checks
      - 10% early and late
      - the typical view stands for the slow and fast corners
 
-The run-time views carry the 0.06 ns bound on every signal input, so that the
+The run-time views carry the 0.08 ns bound on every signal input, so that the
 flow's repair holds it, and the clock pins meet it by their driver. The layout
 metrics check holds both on the final layout at the slow corner.
 

@@ -202,7 +202,7 @@ proc ::wqm_join { inst_name pin net index } {
 
 # A join buffer moves beside the driver of the tree net that feeds it, so an SRAM clock pin
 # is driven by a clkbuf_16 beside it instead, which keeps its slew near the SRAM's tables
-# (0.06 ns at ss) wherever the join above it stands.
+# (0.08 ns at ss) wherever the join above it stands.
 proc ::wqm_sram_pin_buffer { inst pin } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set iterm [$inst findITerm $pin]
@@ -278,9 +278,11 @@ foreach held $::wqm_detached {
   } else {
     set target [::wqm_sram_target $inst $pin $clk_ch_mean]
   }
+  # an SRAM pin has its own clkbuf_16 below the join, about 0.3 ns more at ss
+  set delay [expr { $inst eq $mux ? $buffer_delay : $buffer_delay + 0.3 }]
   set box [[$inst findITerm $pin] getBBox]
   set net [::wqm_best_net $tree [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }] \
-    $target $buffer_delay 150]
+    $target $delay 150]
   set buffer [::wqm_join $inst_name $pin $net $join_index]
   incr join_index
   lappend joined [list $inst_name $pin $target $buffer]
@@ -328,8 +330,8 @@ estimate_parasitics -placement
 # The SRAM inputs carry 0.06 um2 of gate area, so a long route into one broke the antenna
 # ratio and the repair stacked up to 66 diodes on a net, which then missed the slew limit by
 # 1.3 ns. Each input gets a buf_8 beside its pin, so that the long route ends at a buffer's
-# gate and only a few microns of wire reach the SRAM. A buf_8 there gives 0.05 ns of slew at
-# the slow corner, inside the run-time views' 0.06 ns bound.
+# gate and only a few microns of wire reach the SRAM. A buf_8 there gives 0.06 to 0.07 ns of
+# slew at the slow corner, inside the run-time views' 0.08 ns bound.
 estimate_parasitics -placement
 set sram_buffers 0
 foreach inst [$block getInsts] {

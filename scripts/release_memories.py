@@ -16,7 +16,7 @@ INPUT_GROUP = re.compile(r"^(\s*)(bus|pin)\((\w+)\)\{\s*\n((?:\s*\w+\s*:\s*[^;{}
 # meets at the slow corner. Every signal input of the run-time views is held to this bound
 # instead (specification, Floorplan and clocking), so that the flow's repair keeps each SRAM
 # input near the tables' range.
-SLEW_BOUND = 0.06
+SLEW_BOUND = 0.08
 
 
 def installed_macros(kit):

@@ -35,7 +35,7 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
-reason = "The SRAM views limit these inputs to 0.04 ns, the top of their tables' slew index, which no sky130hd cell meets at the slow corner (a buf_16 beside the pin gives 0.05 ns). They are held to the SDC's limit here. The flow holds every SRAM input to 0.06 ns at ss with a buf_8 or clkbuf_16 beside the pin and the run-time views' limit, make check-metrics holds the final layout to it, and the SDCs give every SRAM setup and hold check 0.05 ns of uncertainty for the edges beyond the tables (Eastport-WQM specification, SRAM inputs)."
+reason = "The SRAM views limit these inputs to 0.04 ns, the top of their tables' slew index, which no sky130hd cell meets at the slow corner (a buf_16 beside the pin gives 0.05 ns). They are held to the SDC's limit here. The flow holds every SRAM input to 0.08 ns at ss with a buf_8 or clkbuf_16 beside the pin and the run-time views' limit, make check-metrics holds the final layout to it, and the SDCs give every SRAM setup and hold check 0.085 ns of uncertainty for the edges beyond the tables (Eastport-WQM specification, SRAM inputs)."
 
 [[allow]]
 what = "latch"
