@@ -408,7 +408,8 @@ def sram_slews(design, block, broken):
     slews = {}
     for line in tcl(design, SRAM_SLEWS_TCL).splitlines():
         value, pin = line.split(" ", 1)
-        slews[plain(pin)] = float(value) * 1e9
+        # get_property gives the slew in the library's unit, ns
+        slews[plain(pin)] = float(value)
     macros = [inst for inst in block.getInsts() if inst.getMaster().getType() == "BLOCK"]
     expected = sum(1 for inst in macros for iterm in inst.getITerms()
                    if iterm.getIoType() == "INPUT" and iterm.getSigType() not in ("POWER", "GROUND"))
