@@ -23,7 +23,8 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/
 	WORK_HOME=$(BUILD) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) EQ_TAPS=$(EQ_TAPS)
 
 .PHONY: release synth synth-units floorplan global-place place check-withdrawn check-placed timing-place picture \
-	cts groute route final base-parasitics eco eco-parasitics eco2 timing-cts tree-report diode-report timing-final picture-final clean-flow FORCE
+	cts groute route final base-parasitics eco eco-parasitics eco2 timing-cts tree-report sram-report diode-report \
+	timing-final picture-final clean-flow FORCE
 FORCE:
 
 # Each stage runs when the content of its inputs changes, not their dates. Its .inputs file
@@ -261,6 +262,18 @@ tree-report:
 		WQM_REPORT_SPEF=$(if $(TREE_SPEF_DIR),$(TREE_SPEF_DIR)/$$( [ $$corner = slow ] && echo ss_100C_1v60 || echo ff_n40C_1v95 ).spef) \
 			$(ORFS) CORNERS=$$corner run RUN_SCRIPT=$(ROOT)/flow/report_tree.tcl \
 			RUN_LOG_NAME_STEM=tree_$${corner}_$$mode || exit 1; \
+	done; done
+
+# slew and setup and hold slack at the SRAM inputs, every corner and mode, on a routed layout
+# with sign-off's extraction
+SRAM_ODB ?= $(ECO2_RESULTS)/6_final.odb
+SRAM_SPEF_DIR ?= $(FINAL_SPEF)
+sram-report:
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do for mode in func shift; do \
+		WQM_SRAM_CORNER=$$corner WQM_SRAM_MODE=$$mode WQM_SRAM_ODB=$(SRAM_ODB) \
+			WQM_SRAM_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIBS)" \
+			WQM_SRAM_SPEF=$(SRAM_SPEF_DIR)/$$corner.spef WQM_SRAM_SDC=$(ROOT)/constraints/wqm_$$mode.sdc \
+			openroad -no_splash -no_init -exit $(ROOT)/flow/report_sram.tcl || exit 1; \
 	done; done
 
 # antenna diodes by net class
