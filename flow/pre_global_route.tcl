@@ -7,6 +7,11 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
+# The stock 30 rounds of congestion repair stopped with two gcells one track over in the strip
+# north of the north macro row (3,277 overflowing gcells after 5 rounds, 64 after 10, 2 after
+# 30), still falling, so the router takes up to 60.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 60 -congestion_report_iter_step 5 -verbose"
+
 # Repair after global routing keeps 0.5 ns of setup in hand. The histogram's count buses
 # each reach four SRAMs across 2 mm of the die, and the antenna diodes that the hook after
 # routing puts on their SRAM inputs took 0.2 to 0.5 ns from them. Timing repair cannot run
