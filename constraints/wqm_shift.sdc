@@ -22,11 +22,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The SRAMs have a typical view only, which the slow and fast corners also use, so their
-# arcs and their setup and hold checks take 10%.
+# arcs take 10% and their setup times 10% more. Their hold times are negative, where an early
+# derate below 1 would count against hold but reads as easing the check, so hold takes its
+# margin from the uncertainty below alone.
 set sram_cells [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_32x256_8 */sky130_sram_1kbyte_1rw1r_8x1024_8}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
-set_timing_derate -early 0.90 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # The SRAM tables stop at 0.04 ns of input and clock slew, and the inputs are held to 0.08 ns

@@ -415,6 +415,7 @@ foreach candidate $tree {
   lappend tree_names [[lindex $candidate 0] getName]
 }
 set late_index 0
+set gated_late {}
 foreach round {1 2 3 4} {
   set mean [::wqm_clk_ch_mean]
   set early [dict create]
@@ -464,6 +465,9 @@ foreach round {1 2 3 4} {
         if { $side eq "late" } {
           set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] \
             clkbuf_port_late_$late_index]
+          if { [lsearch -exact $tree_names $net] < 0 } {
+            lappend gated_late [$buffer getName]
+          }
           incr late_index
           set out [odb::dbNet_create $block [$buffer getName]_net]
           $out setSigType CLOCK
@@ -484,11 +488,15 @@ foreach round {1 2 3 4} {
 }
 
 # Each late register's buffer is then measured and moved to an earlier net until its
-# registers lie within 0.1 ns of the mean, at most three times.
+# registers lie within 0.1 ns of the mean, at most three times. A buffer behind a gate stays
+# on the net that drives its leaf, since every net that the move can take is ungated.
 foreach round {1 2 3} {
   set mean [::wqm_clk_ch_mean]
   set moved 0
   for { set index 0 } { $index < $late_index } { incr index } {
+    if { "clkbuf_port_late_$index" in $gated_late } {
+      continue
+    }
     set buffer [$block findInst clkbuf_port_late_$index]
     set registers {}
     foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
