@@ -275,6 +275,11 @@ sram-report:
 			WQM_SRAM_SPEF=$(SRAM_SPEF_DIR)/$$corner.spef WQM_SRAM_SDC=$(ROOT)/constraints/wqm_$$mode.sdc \
 			openroad -no_splash -no_init -exit $(ROOT)/flow/report_sram.tcl || exit 1; \
 	done; done
+	WQM_SRAM_CLOCK=pclk WQM_SRAM_CORNER=ss_100C_1v60 WQM_SRAM_MODE=func WQM_SRAM_ODB=$(SRAM_ODB) \
+		WQM_SRAM_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)" \
+		WQM_SRAM_SPEF=$(SRAM_SPEF_DIR)/ss_100C_1v60.spef WQM_SRAM_SDC=$(ROOT)/constraints/wqm_func.sdc \
+		$(EXPECT_FAILURE) 'FAIL sram clocks: ss_100C_1v60 func' openroad -no_splash -no_init -exit \
+		$(ROOT)/flow/report_sram.tcl
 
 # antenna diodes by net class
 DIODE_ODB ?= $(RESULTS)/5_route.odb
@@ -435,5 +440,6 @@ signoff: views picture-final
 	$(MAKE) --no-print-directory check-metrics CHECK_ODB=$(ECO2_RESULTS)/6_final.odb \
 		CHECK_SPEF="$(FINAL_SPEF)/ss_100C_1v60.spef $(FINAL_SPEF)/ff_n40C_1v95.spef" || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory sram-report || status=1; \
 	signoff run $(ROOT)/signoff/wqm.toml --out $(ROOT)/build/signoff/wqm -j 8 $(if $(RECORD),--record) || status=1; \
 	exit $$status

@@ -10,6 +10,23 @@ read_spef $::env(WQM_SRAM_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(WQM_SRAM_SDC)
 
+# Sign-off's SDC check reads the setup uncertainty on the SRAM clock pins as pclk's, so this
+# shows which clocks reach them; only the expected one may.
+set expected [expr { [info exists ::env(WQM_SRAM_CLOCK)] ? $::env(WQM_SRAM_CLOCK) : "clk_ch" }]
+set clock_pins [get_pins {*.u_macro/clk0 *.u_macro/clk1}]
+set clocks {}
+foreach pin $clock_pins {
+  foreach clock [get_property $pin clocks] {
+    lappend clocks [get_property $clock name]
+  }
+}
+set clocks [lsort -unique $clocks]
+if { $clocks ne [list $expected] } {
+  puts "FAIL sram clocks: $corner $mode, the [llength $clock_pins] SRAM clock pins are clocked by {$clocks}, not $expected alone"
+  exit 1
+}
+puts "PASS sram clocks: $corner $mode, the [llength $clock_pins] SRAM clock pins are clocked by $expected alone"
+
 # worst slew of the signal and clock inputs
 set worst [dict create signal {0.0 none} clock {0.0 none}]
 set inputs {}
