@@ -809,9 +809,11 @@ what lies beyond it.
      - an edge slower than the table by Δ moves the point at which the macro
        samples by at most half its 10 to 90% ramp, 0.625 Δ. With data and clock
        both 0.067 ns beyond the table that is 0.083 ns
-   * - derate of the SRAM arcs and checks
-     - 10% early and late
-     - the typical view stands for the slow and fast corners
+   * - derate of the SRAM arcs and setup checks
+     - 10% early and late on the arcs, 10% late on setup
+     - the typical view stands for the slow and fast corners; hold takes the
+       margin above alone, since sign-off reads an early check derate below 1
+       as easing the check
 
 The run-time views carry the 0.08 ns bound on every signal input, so that the
 flow's repair holds it, and the clock pins meet it by their driver. The layout

@@ -232,6 +232,12 @@ Open (`signoff/pending` holds the mutant check, and the port-register skew, cloc
   filter and the boundary spacing keep from the margin unit
   (`runs/mutants.rst`).
 - A blank acquisition window locks without evidence (review row 25).
+- A `DELAY` write that changes the value between odd and even: the boundary
+  that the delay line presents in pair cycle *w* takes its bit position within
+  the pair from the new value (`bnd_pos` follows `DELAY` directly), while the
+  aligner still uses the old window, so that boundary lands one bit off. This
+  was found by reading the RTL and was not simulated; no test covers it, and
+  the RTL is frozen.
 - The rule that picks the unchanged nets to route again in an ECO round
   follows the detailed router's window size and offsets, as read from the
   upstream router source and the geometry of the pins that stopped it. If a
@@ -270,8 +276,9 @@ scan shift simulation and the layout metrics.
 | `make eco-parasitics`, `make eco2` | the same extraction of the first round's layout, and the second round (slew, SRAM outputs near their capacitance limit, port-register skew, hold in mode `func`) |
 | `make final-parasitics`, `make views` | sign-off's extraction of the final layout, and the hand-off views in `build/views` (GDS, LEF, Liberty per corner, netlists, SPEF, SDC) |
 | `make check-views` | the timing models against flat timing and the abstract against the pin tables, each with its bad input |
-| `make tree-report`, `make diode-report` | the clock tree's figures (leaf span and slew, insertion delay by clock and mode, a corner a session) and the antenna diodes by net class |
-| `make signoff` | every stage to GDS, both ECO rounds, the views, the project's own checks and the whole `signoff` run (`RECORD=1` renews `runs/signoff.csv`) |
+| `make tree-report`, `make diode-report` | the clock tree's figures (leaf span and slew, insertion delay by clock and mode, SRAM input slews, a corner a session) and the antenna diodes by net class |
+| `make sram-report` | slew and setup and hold slack at the SRAM inputs at ss, tt and ff in both modes on the final layout, and the clocks that reach the SRAM clock pins, with its bad input |
+| `make signoff` | every stage to GDS, both ECO rounds, the views, the project's own checks (`make sram-report` among them) and the whole `signoff` run (`RECORD=1` renews `runs/signoff.csv`) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make scan-sim`, `make reset-xcheck`, `make check-metrics` | the project's own checks, each with its bad input |
 
