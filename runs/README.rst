@@ -292,3 +292,23 @@ come from ``signoff`` itself on that layout, as do those of the ECO and release 
      - 0
      - 447,075 um2 of cells
      - ``tree.rst``
+   * - full-1.1e
+     - a0c9098 to 4c62237
+     - SRAM input bound and margin, long clock wires repeated; stopped once at global route (two gcells over), then whole sign-off (FAIL: gatesim, equiv, rtl, power, ir, sdc, and two stale pending rows)
+     - +0.337 (sign-off)
+     - 0
+     - +0.051 (ff)
+     - 0
+     - 0
+     - 456,522 um2 of cells, 51.46%
+     - ``sram.rst``
+   * - full-1.1f
+     - 24570de
+     - the gated late port registers kept behind their gate, whole sign-off (port-register skew 1.002 ns at ss in the layout check)
+     - +0.107 (SRAM input, sign-off's extraction)
+     - 0
+     - +0.177 (SRAM input, ff)
+     - 0
+     - 0
+     -
+     - ``sram.rst``

@@ -46,15 +46,23 @@ trials and runs, and `doc/design_review.rst` the two reviews of the plan (rows 2
 to 43). `make check-metrics` bounds the plan's figures, and `make tree-report`
 measures both clock pins of every SRAM.
 
-| figure, final layout, sign-off's extraction | release 1.0.2 | full-1.1 (4b1f45f) | full-1.1c (2ada280) | full-1.1d (b2d9a1f) |
-|---|---|---|---|---|
-| `clk_ch` registers at ss, mode `func`: mean, range | 5.273 ns, 4.485 to 5.834 | 4.340 ns, 3.108 to 5.178 | 4.345 ns, 3.766 to 5.136 | 4.355 ns, 3.752 to 5.192 |
-| SRAM clock pins outside the plan's windows | 12 | 9 | 0 | 0 |
-| delay buffers, longest in series | 97, 9 | 35, 4 | 35, 4 | 35, 4 |
-| clock power, workload at tt | 11.96 mW | 10.28 mW | 10.14 mW | 10.13 mW |
-| `clk_ch` port registers from the mean, ss | 0.470 ns | 0.799 ns | 0.535 ns | 0.687 ns |
-| setup at ss / hold at ff | +0.616 / +0.123 ns | -0.804 / -0.136 ns | +0.643 / +0.034 ns | +0.641 / +0.027 ns |
-| sign-off, besides `rebuilt`, `record` and mutants | pass | slack, clocks, electrical fail | clocks, electrical fail | clocks, electrical fail |
+| figure, final layout, sign-off's extraction | release 1.0.2 | full-1.1 (4b1f45f) | full-1.1c (2ada280) | full-1.1d (b2d9a1f) | full-1.1e (4c62237) | full-1.1f (24570de) |
+|---|---|---|---|---|---|---|
+| `clk_ch` registers at ss, mode `func`: mean, range | 5.273 ns, 4.485 to 5.834 | 4.340 ns, 3.108 to 5.178 | 4.345 ns, 3.766 to 5.136 | 4.355 ns, 3.752 to 5.192 | 4.070 ns, 3.328 to 4.944 | 4.068 ns, 3.350 to 5.120 |
+| SRAM clock pins outside the plan's windows | 12 | 9 | 0 | 0 | 0 | 0 |
+| delay buffers, longest in series | 97, 9 | 35, 4 | 35, 4 | 35, 4 | 37, 4 | 37, 4 |
+| clock power, workload at tt | 11.96 mW | 10.28 mW | 10.14 mW | 10.13 mW | not run (gate simulation failed) | see `runs/sram.rst` |
+| `clk_ch` port registers from the mean, ss | 0.470 ns | 0.799 ns | 0.535 ns | 0.687 ns | 0.338 ns (pause registers off their gate) | 1.002 ns |
+| setup at ss / hold at ff | +0.616 / +0.123 ns | -0.804 / -0.136 ns | +0.643 / +0.034 ns | +0.641 / +0.027 ns | +0.337 / +0.051 ns | +0.107 ns at an SRAM input |
+| sign-off, besides `rebuilt`, `record` and mutants | pass | slack, clocks, electrical fail | clocks, electrical fail | clocks, electrical fail | equivalence, gate simulation, power, IR, SDC fail | clocks fail (port-register skew 1.002 ns at ss, pause_sector clock slew 253 ps at tt); DRC and LVS not finished when this was written |
+
+Runs full-1.1e and full-1.1f (`runs/sram.rst`) add the SRAM input bound and
+margin (below) and a repeater rule for clock wires over 700 um at the tree
+stage, which cleared the far leaf's slew. Run full-1.1e showed that the tree
+stage could move a late port register's buffer off its clock gate (the 32
+`pause_sector` registers, which then failed equivalence and gate simulation);
+the fix keeps them behind the gate, and run full-1.1f then left them 1.002 ns
+after the mean at ss, which is the open port-register skew.
 
 Run full-1.1c met setup (+0.643 ns at ss, against 1.0.2's +0.616) with every SRAM
 clock pin inside its window, but sign-off failed on the pause gate's port registers
@@ -67,6 +75,26 @@ check that release 1.0.2 passed passed in both runs, DRC, LVS, IR drop,
 antennas, equivalence, gate simulation, the scan shift simulation, the reset
 simulation and `make check-views` among them. Figures come from each run's
 sign-off and `make check-metrics` on its final layout (`runs/tree.rst`).
+
+## SRAM inputs
+
+The SRAM timing view is typical only, and its tables stop at 0.04 ns of input
+and clock slew. The flow holds every SRAM input to 0.08 ns at ss: a `buf_8`
+beside each signal input, a `clkbuf_16` beside each clock pin below the join
+buffer that the clock trims move, and the run-time views' limit on the signal
+inputs. Both SDCs give every SRAM clock pin 0.085 ns more setup and hold
+uncertainty than `clk_ch` and derate the SRAM setup checks by 10%; the
+specification (SRAM inputs) derives both. Sign-off still waives the view's
+0.04 ns limit on `addr0`, `addr1` and `wmask0`, which no sky130hd cell meets at
+ss, and holds them to the SDC's 0.75 ns; `make check-metrics` holds the 0.08 ns
+bound and `make sram-report` gives the slew and the margin-held slack at every
+corner and mode. On main's flow before the change an SRAM clock pin saw 0.967
+ns at ss. In run full-1.1f the worst signal input is at 0.075 ns and the worst
+clock pin at 0.084 ns (over the bound by 4 ps), and the worst SRAM setup slack
+at ss is +0.107 ns (`runs/sram.rst`). These figures rest on the SRAMs' typical
+view and are estimates. Release 1.0.2's constraints predate this change (its SDC
+derates only the SRAM arcs, and nothing bounds its SRAM input slews), and its
+SRAM input slews were not measured here.
 
 ## Release 1.0.2
 
@@ -222,7 +250,7 @@ Closed:
   chains, the four-state reset simulation, the layout metrics and the views
   check, each seen to fail on its bad input.
 
-Open (`signoff/pending` holds the mutant check, and the port-register skew, clock slew, views and record of main's flow while release 1.1 is not built; the rest are weaknesses):
+Open (`signoff/pending` holds the mutant check, and the port-register skew, clock slew, views, the SRAM clock pin slew and sign-off's reading of the SRAM clock pins' uncertainty (a `tool:` row) for main's flow while release 1.1 is not built; the rest are weaknesses):
 - Mutants: 25 of 30 caught over all modules in run mh-1, and again in
   release-1.0, closure-2, release-1.0.1 and release-1.0.2 (bar 26); 18 of 20 in control logic pass their
   bar of 14. The five survivors change no output
@@ -247,6 +275,10 @@ Open (`signoff/pending` holds the mutant check, and the port-register skew, cloc
   parasitics, so five leaves of the gated `pclk` branches still cross the
   0.20 ns bar after routing, by up to 14 ps in release-1.0.1, and the first
   ECO round splits them.
+- The SDC check of `signoff` in mode `func` reads the 0.46 ns setup uncertainty
+  on the SRAM clock pins as `pclk`'s and holds it to `pclk`'s 0.75 ns. `clk_ch`
+  alone clocks those pins (`make sram-report` checks it at every corner and
+  mode), so the item is open as a `tool:` row in the whole and the early run.
 - Release 1.1 (above) is not built. Its best run, full-1.1c, misses the plan's
   insertion target (4.345 ns mean at ss against 4.0 ns; a `clkbuf_16` stage
   takes 0.40 to 0.50 ns at ss and a balanced tree needs the depth of the 1.8 to
