@@ -558,11 +558,13 @@ delay line two ``sky130_sram_1kbyte_1rw1r_8x1024_8`` from the kit. The
 withdrawn ``sky130_sram_2kbyte_1rw1r_32x512_8`` is removed from the memory
 list at build time, and a check fails on any netlist that instantiates it.
 The macros have a typical timing view only, which the slow and fast corners
-also use with a 10% derate on the macros' arcs and on their setup checks. The view's tables stop at 0.04 ns of input and clock slew. Every SRAM
-input is held to 0.08 ns at ss, and every SRAM clock pin carries 0.085 ns more
-setup and hold uncertainty than ``clk_ch`` for the edges beyond the tables
-(specification, SRAM inputs). Every figure that passes through a macro (its
-internal paths, its clock pins and its power) is therefore an estimate.
+also use with a 10% derate on the macros' arcs. The view's tables stop at
+0.04 ns of input and clock slew. The flow and constraints after release 1.0.2
+also derate the SRAM setup checks by 10%, hold every SRAM input to 0.08 ns at
+ss, and give every SRAM clock pin 0.085 ns more setup and hold uncertainty than
+``clk_ch`` for the edges beyond the tables (specification, SRAM inputs); the
+views of release 1.0.2 predate that. Every figure that passes through a macro
+(its internal paths, its clock pins and its power) is therefore an estimate.
 
 Input rules
 -----------
