@@ -293,23 +293,24 @@ module wqm_delay_line (
     end
   end
 
-  // boundary output and flush
+  // boundary output and flush; the parity that places the boundary in its pair is the one
+  // under which the entry left the FIFO, so a DELAY write in the same cycle does not move it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bnd_valid   <= 1'b0;
+      bnd_pos     <= 1'b0;
       bnd_fall    <= 1'b0;
       bnd_broken  <= 1'b0;
       bnd_sector  <= '0;
       flush_error <= 1'b0;
     end else begin
       bnd_valid   <= pop & ~delay_wr;
+      bnd_pos     <= delay[0];
       bnd_fall    <= entry_fall[read_ptr];
       bnd_broken  <= entry_broken[read_ptr];
       bnd_sector  <= entry_sector[read_ptr];
       flush_error <= delay_wr & ((fill != 4'd0) | accept | port_session);
     end
   end
-
-  assign bnd_pos = delay[0];
 
 endmodule
