@@ -48,8 +48,9 @@ class Channel:
     """Read-back of the recorded bits, sampled once per bit, two samples per cycle."""
 
     def __init__(self, delay_bits, phase=0, sigma=SIGMA, seed=1, pulse=PULSE, dc=DC,
-                 amplitude=AMPLITUDE):
+                 amplitude=AMPLITUDE, steps=()):
         self.delay_bits = delay_bits
+        self.steps = tuple(steps)
         self.phase = phase
         self.sigma = sigma
         self.seed = seed
@@ -64,9 +65,16 @@ class Channel:
         level = np.zeros(n + 64, dtype=np.float64)
         shifted = np.zeros(n + 64, dtype=np.float64) - 1.0
         src = 2.0 * written.astype(np.float64) - 1.0
-        lo = self.delay_bits
-        count = max(0, min(len(src), n + 64 - lo))
-        shifted[lo:lo + count] = src[:count]
+
+        # read-back delay, which steps to a new value from the given cycles on
+        spans = [(0, self.delay_bits)] + [(2 * cycle, bits) for cycle, bits in self.steps]
+        for k, (first, lag) in enumerate(spans):
+            last = spans[k + 1][0] if k + 1 < len(spans) else n + 64
+            index = np.arange(first, last)
+            source = index - lag
+            inside = (source >= 0) & (source < len(src))
+            shifted[index[inside]] = src[source[inside]]
+
         for lag, weight in self.pulse.items():
             if lag >= 0:
                 level[lag:] += weight * shifted[:len(shifted) - lag]

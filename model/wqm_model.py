@@ -489,22 +489,45 @@ class Model:
         res.recorded[index] = rec
         res.rule_errors.extend((index, t) for t in rule_errors)
 
-        # DELAY writes: before any session the new value simply applies, later ones flush
+        # DELAY writes: before any session the new value simply applies, later ones flush. Events
+        # taken at the ports before the write's cycle w keep the old delay, later ones take the new.
         flushes = []
+        port_delays = [(a, delay)]
         for w in delay_writes:
             if not boundaries or w < boundaries[0]["cycle"] - 64:
                 delay = cfg.at(w).delay
+                port_delays = [(a, delay)]
                 continue
-            if cfg.at(w).delay != delay:
-                raise NotImplementedError("a DELAY change after the first session is not modelled")
             flushes.append(w)
+            port_delays.append((w, cfg.at(w).delay))
+        port_cycles = [p[0] for p in port_delays]
+
+        def delay_at_port(t):
+            return port_delays[max(0, bisect.bisect_right(port_cycles, t) - 1)][1]
+
+        # A changed delay's window is known up to pair cycle w and again from w + 35, a cycle later
+        # than stated to stay clear of the edge. Nothing is stated for the cycles between, so any use
+        # of them raises.
+        window_delays = [(lo, port_delays[0][1])]
+        for w, value in port_delays[1:]:
+            if value != window_delays[-1][1]:
+                window_delays += [(w + 1, None), (w + 35, value)]
+        window_cycles = [p[0] for p in window_delays]
+
+        def window_delay(c):
+            value = window_delays[max(0, bisect.bisect_right(window_cycles, c) - 1)][1]
+            if value is None:
+                raise NotImplementedError("the window in the 34 cycles after a DELAY write is not modelled")
+            return value
+
         for bnd in boundaries:
-            bnd["pair"] = bnd["cycle"] + delay // 2
+            bnd["delay"] = delay_at_port(bnd["cycle"])
+            bnd["pair"] = bnd["cycle"] + bnd["delay"] // 2
             bnd["epoch"] = index
         flush_errors = []
         for w in flushes:
-            held = [o for o in boundaries if o["cycle"] <= w < o["pair"]]
-            before = [o for o in boundaries if o["cycle"] <= w]
+            held = [o for o in boundaries if o["cycle"] < w < o["pair"]]
+            before = [o for o in boundaries if o["cycle"] < w]
             open_at_ports = bool(before) and before[-1]["kind"] == "sync"
             if held or open_at_ports:
                 flush_errors.append(w + 1)
@@ -608,7 +631,7 @@ class Model:
             if bnd["kind"] == "sync" and not open0:
                 open0 = True
                 locked_changes.append((c_b, 1 if kept_valid else 0))
-                m0 = 2 * bnd["cycle"] + delay
+                m0 = 2 * bnd["cycle"] + bnd["delay"]
                 c_end = (m0 + ACQ_SKIP + ACQ_BITS - 1) // 2
                 outcome = c_end + 8
                 nxt = [o for o in events[i + 1:] if o["kind"] in ("fall", "flush")]
@@ -622,9 +645,11 @@ class Model:
                 if not enabled[c_b + 1 - lo:outcome - lo].all():
                     continue
                 ms = np.arange(m0 + ACQ_SKIP, m0 + ACQ_SKIP + ACQ_BITS)
+                if {window_delay(ms[0] >> 1), window_delay(ms[-1] >> 1)} != {bnd["delay"]}:
+                    raise NotImplementedError("an acquisition across a DELAY write is not modelled")
                 counts = []
                 for j in range(OFFSETS):
-                    idx = ms - delay - j
+                    idx = ms - bnd["delay"] - j
                     ref = np.where(idx >= 0, rec[np.clip(idx, 0, nbits - 1)], 0)
                     counts.append(int(np.count_nonzero(dbits[ms] != ref)))
                 low = min(counts)
@@ -675,7 +700,8 @@ class Model:
         for c in new_lock_pairs:
             if a <= c < hi:
                 eval_ok[c - a] = False
-        res.alignment[index] = dict(first=a, offset=offset_arr, locked=locked_arr, eval_ok=eval_ok, delay=delay)
+        res.alignment[index] = dict(first=a, offset=offset_arr, locked=locked_arr, eval_ok=eval_ok,
+                                    delay=port_delays[0][1])
 
         # status register traces
         status_changes = sorted(set([p[0] for p in locked_changes] + offset_cycles + cleared_pairs))
@@ -687,8 +713,10 @@ class Model:
                   | (offset_at(c) << 2))
             trace.set("_status_align", c, st)
 
-        # aligned stream sessions and sectors
+        # aligned stream sessions and sectors; a boundary taken before a flush but placed at or
+        # after its pair cycle is still waiting for its offset delay, so the flush drops it
         aligned_bnds = []
+        flush_pairs = [o["pair"] for o in boundaries if o["kind"] == "flush"]
         for bnd in boundaries:
             c_b = bnd["pair"]
             if c_b >= b:
@@ -696,13 +724,15 @@ class Model:
             if bnd["kind"] == "flush":
                 aligned_bnds.append(dict(bnd, kind="fall", flush=True, bit=2 * c_b))
                 continue
-            m_b = 2 * bnd["cycle"] + delay + offset_at(c_b)
+            m_b = 2 * bnd["cycle"] + bnd["delay"] + offset_at(c_b)
+            if any(c_b < f <= m_b >> 1 for f in flush_pairs):
+                continue
             aligned_bnds.append(dict(bnd, bit=m_b))
 
         def ra(m):
             c = m >> 1
             o = offset_arr[c - a] if a <= c < hi else 0
-            return r_at(m - delay - o)
+            return r_at(m - window_delay(c) - o)
 
         def x_of(m):
             c = (m - 1) >> 1
@@ -731,7 +761,7 @@ class Model:
         for sess in sessions:
             m_s = sess["start"]
             m_f = sess["end"] if sess["end"] is not None else 2 * b + 32
-            ra_arr = np.array([ra(m) for m in range(m_s, m_f + 1)], dtype=np.uint8)
+            ra_arr = np.array([ra(m) for m in range(m_s, m_f)], dtype=np.uint8)
             length = m_f - m_s
             f = np.zeros(length, dtype=np.uint8)
             replaced = np.zeros(length, dtype=bool)
@@ -849,7 +879,8 @@ class Model:
                         else:
                             held["last"] = True
                     elif held is not None and fall:
-                        raise AssertionError("fall with an older held edge")
+                        release(m, held["e"], True, held["sector"])
+                        held = None
                     if not has_edge[cur_sec]:
                         release(m, None, True, cur_sec)
                     if fall:

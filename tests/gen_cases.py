@@ -97,6 +97,7 @@ class Plan:
         self.reset = np.zeros(cycles, dtype=np.uint8)
         self.sigma = np.full(cycles, float(sigma))
         self.overrides = []
+        self.delay_steps = []
         self.commands = []
         self.sessions = []
         self.good = set()
@@ -168,6 +169,9 @@ class Plan:
     def disturb(self, first, last, kind="random"):
         shift = self.delay_bits // 2
         self.overrides.append((first + shift, last + shift, kind))
+
+    def step_delay(self, cycle, delay_bits):
+        self.delay_steps.append((cycle, delay_bits))
 
     def aligned_cycle(self, cycle):
         return cycle + (self.delay + self.offset) // 2
@@ -319,7 +323,7 @@ def stimulus(plan):
     written = np.where(gate, plan.bits, 0).astype(np.uint8)
     for first, last in plan.unwritten:
         written[first:last] = 0
-    ch = channel.Channel(plan.delay_bits, plan.phase, seed=plan.seed + 1000)
+    ch = channel.Channel(plan.delay_bits, plan.phase, seed=plan.seed + 1000, steps=plan.delay_steps)
     adc0, adc1 = ch.samples(written, plan.cycles, sigma_per_cycle=plan.sigma, overrides=plan.overrides)
     packed = (plan.bits[0::2].astype(np.int64) << 1) | plan.bits[1::2]
     return Stimulus(adc0, adc1, packed, plan.valid.copy(), plan.sync.copy(), plan.sector.copy(),
@@ -913,6 +917,58 @@ def case_reset_p():
     plan.read_regs(done + 40, STATUS_SET)
     plan.read_regs(plan.aligned_cycle(late_end) + 100, ["STATUS", "ACQ_MIN", "UNEVALUATED", "COMPLETIONS"])
     return plan
+
+
+def parity_tail(kind, odd):
+    """First bit before the boundary and the recorded bits that end the sector there."""
+    if kind == "fall":
+        # The last edge's space is clipped at the boundary, 2T at an even delay and 3T at an odd
+        # one, so that a boundary one bit later or earlier changes its class (1T is classed as 2T).
+        bits = [0, 0, 0, 1, 1, 1] + [0] * (3 if odd else 2)
+        return -len(bits), np.array(bits, dtype=np.uint8)
+    # no edge in the last bits before the flush, whose margins would read the window after the write
+    return -8, np.array([1, 1, 1, 1] + [0] * 8, dtype=np.uint8)
+
+
+def parity_write(plan, start, old, new, kind, numbers):
+    """A session at DELAY old whose second sector ends at a boundary due at offset 0 in pair cycle w,
+    with DELAY <= new performed in cycle w - 1."""
+    lengths = [2060, 2060] + ([2060] if kind == "sync" else [])
+    if not plan.pclk_edge(start + sum(lengths[:2]) + old // 2 - 1 - PERFORM_AFTER):
+        lengths[1] += 1
+    sectors = plan.session(start, lengths, numbers[:len(lengths)])
+    boundary = sectors[2]["start"] if kind == "sync" else sectors[1]["start"] + sectors[1]["length"]
+    first, bits = parity_tail(kind, old % 2)
+    plan.set_bits(2 * boundary + first, bits)
+    due = boundary + old // 2
+    plan.performed_at(due - 1, OP_WRITE, ADDR["DELAY"], new, what=("parity", old, new))
+    plan.good.add(numbers[1])
+    end = sectors[-1]["start"] + sectors[-1]["length"]
+    return dict(start=start, old=old, new=new, kind=kind, due=due, end=end, numbers=numbers[:len(lengths)])
+
+
+def check_parity(res, case, offset):
+    """The session's offset, and where and how the second sector ends."""
+    acquired = [q for q in res.acquisitions if q["sync_cycle"] == case["start"]]
+    sectors = {s.number: s for s in res.sectors}
+    paused = [p.sector for p in res.pauses]
+    second = sectors[case["numbers"][1]]
+    bit = 2 * case["due"] + case["old"] % 2 + offset
+    if [(q["kind"], q["offset"]) for q in acquired] != [("new", offset)]:
+        raise AssertionError(f"flush: DELAY {case['old']} session acquires {acquired}")
+    if bit >> 1 == case["due"]:
+        ended = (bit, True, False)
+    else:
+        ended = (2 * case["due"] + 2, False, True)
+    if (second.end_bit, second.evaluated, second.number in paused) != ended:
+        raise AssertionError(f"flush: sector {second.number:#x} ends at {second.end_bit}, evaluated "
+                             f"{second.evaluated}, expected {ended}")
+    if case["kind"] == "sync":
+        third = case["numbers"][2]
+        if (third in sectors and third in paused) != (bit >> 1 == case["due"]):
+            raise AssertionError(f"flush: sector {third:#x} verdict with the sync at bit {bit}")
+    return f"{case['kind']} at offset {offset}, boundary at aligned bit {bit}, pauses " + \
+        ", ".join(hex(n) for n in paused if n in case["numbers"])
 
 
 def case_flush():

@@ -280,3 +280,55 @@ def test_table_read_returns_the_buffer_completed_after_it_is_performed():
         cmd.window = (performed, performed)
         values.append(gen_cases.resolve(plan, cmd, res))
     assert values == [old.get(addr, 0)] * 2 + [new[addr]] * 2
+
+
+def test_boundary_due_at_a_delay_write_keeps_the_old_parity():
+    plan = Plan("parity", 12000, delay=201, offset=0, seed=6)
+    case = gen_cases.parity_write(plan, 200, 201, 200, "fall", [1, 2])
+    plan.session(case["end"] + 2100, [2060, 2060], [3, 4])
+    res, _, _ = run_model(plan)
+    sectors = {s.number: s for s in res.sectors}
+    assert sectors[2].end_bit == 2 * case["due"] + 1
+    assert sectors[2].evaluated
+    assert [(a["kind"], a["offset"]) for a in res.acquisitions] == [("new", 0), ("new", 1)]
+    assert [s.number for s in res.sectors if s.evaluated] == [2, 4]
+
+
+def test_boundary_placed_after_the_flush_is_dropped():
+    # at offset 1 an odd delay puts the sync before aligned bit 2(w + 1), where the flush acts
+    plan = Plan("parity", 10000, delay=201, offset=1, seed=7)
+    case = gen_cases.parity_write(plan, 200, 201, 200, "sync", [1, 2, 3])
+    res, _, _ = run_model(plan)
+    sectors = {s.number: s for s in res.sectors}
+    assert sorted(sectors) == [1, 2]
+    assert sectors[2].end_bit == 2 * case["due"] + 2
+    assert not sectors[2].evaluated
+    assert [p.sector for p in res.pauses] == [1, 2]
+    assert res.reg_value("ERROR", plan.cycles) & 4
+
+
+def test_flush_after_a_sync_releases_the_older_held_edge_first():
+    plan = Plan("parity", 10000, delay=200, offset=1, seed=7)
+    case = gen_cases.parity_write(plan, 200, 200, 199, "sync", [1, 2, 3])
+    res, _, _ = run_model(plan)
+    sectors = {s.number: s for s in res.sectors}
+    assert sectors[2].end_bit == 2 * case["due"] + 1
+    assert sectors[2].evaluated and not sectors[3].evaluated
+    assert [p.sector for p in res.pauses] == [1, 3]
+    held, token = [e for e in res.events if e.last and e.sector in (2, 3)]
+    assert held.edge and held.sector == 2 and held.bit == 2 * case["due"] + 2
+    assert not token.edge and token.sector == 3 and token.cycle == held.cycle + 1
+
+
+def test_window_just_after_a_delay_change_is_not_modelled():
+    plan = Plan("parity", 9000, delay=200, offset=3, seed=8)
+    first = plan.session(200, [2060], [1])
+    end = first[0]["start"] + first[0]["length"]
+    plan.session(end + 2100, [2060], [2])
+    order, _ = gen_cases.windows(plan)
+    writes = gen_cases.model_writes(order, "early")
+    stim = gen_cases.stimulus(plan)
+    # the second sync reaches the aligner 33 cycles after the write that sets DELAY to 64
+    with pytest.raises(NotImplementedError, match="34 cycles"):
+        Model(stim, writes + [(end + 2099, ADDR["DELAY"], 64)], tail=plan.tail).run()
+    Model(stim, writes + [(end + 2099 - 40, ADDR["DELAY"], 64)], tail=plan.tail).run()
