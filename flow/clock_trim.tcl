@@ -138,8 +138,8 @@ proc ::wqm_sram_target { inst pin fallback } {
 }
 
 # the ungated nets of the clk_ch tree below the port, each with its driver's centre and the
-# arrival at that driver's output; nets that clock an SRAM or its pin buffer are left out, so
-# that no SRAM clock hangs behind another's join
+# arrival at that driver's output; nets that clock an SRAM, its pin buffer or a feed repeater
+# are left out, so that no SRAM or gate clock hangs behind another's join
 proc ::wqm_tree_nets { { skip {} } } {
   set tree {}
   set queue [list [[[ord::get_db_block] findBTerm clk_ch] getNet]]
@@ -158,7 +158,7 @@ proc ::wqm_tree_nets { { skip {} } } {
       }
       set macro 0
       foreach sink [$out getITerms] {
-        if { [[[$sink getInst] getMaster] isBlock] || [string match clkbuf_sram_pin* [[$sink getInst] getName]] } {
+        if { [[[$sink getInst] getMaster] isBlock] || [regexp {^clkbuf_(sram_pin|sram_feed|gate_feed)} [[$sink getInst] getName]] } {
           set macro 1
         }
       }
@@ -292,7 +292,7 @@ proc ::wqm_trim_srams { } {
       set excess [expr { $now - $target }]
       # the join above the pin's own buffer is the one that moves
       set buffer [[::wqm_driver [$iterm getNet]] getInst]
-      if { [string match clkbuf_sram_pin* [$buffer getName]] } {
+      while { [regexp {^clkbuf_sram_(pin|feed)} [$buffer getName]] } {
         set buffer [[::wqm_driver [[$buffer findITerm A] getNet]] getInst]
       }
       utl::info FLW 981 [format "%s/%s at %.3f ns for %.3f, driven by %s" [$inst getName] $pin $now $target \
@@ -311,6 +311,89 @@ proc ::wqm_trim_srams { } {
   }
   utl::info FLW 982 "[llength $touched] nets changed by the SRAM clock trim"
   return $touched
+}
+
+# repeaters on long clock feeds
+# A join that a trim moves beside an early tree net's driver can reach its sink over nearly
+# 2 mm: 0.70 ns of slew at an SRAM pin buffer's input gave 0.084 ns at the SRAM, over its
+# 0.08 ns bound. Repeaters of an earlier call come out, and a feed longer than the reach gets
+# clkbuf_16 repeaters evenly along it. Each returns the nets changed.
+proc ::wqm_repeat_feed { sink reach prefix } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set touched {}
+
+  # a chain whose every stage is within the reach stays as it is
+  set load $sink
+  set driver [::wqm_driver [$sink getNet]]
+  set longest 0.0
+  while { $driver ne "NULL" } {
+    lassign [::wqm_iterm_xy $driver] dx dy
+    lassign [::wqm_iterm_xy $load] sx sy
+    set longest [expr { max($longest, (abs($sx - $dx) + abs($sy - $dy)) / double($dbu)) }]
+    if { ![string match ${prefix}* [[$driver getInst] getName]] } {
+      break
+    }
+    set load [[$driver getInst] findITerm A]
+    set driver [::wqm_driver [$load getNet]]
+  }
+  if { $longest <= 1.05 * $reach } {
+    return {}
+  }
+
+  set driver [::wqm_driver [$sink getNet]]
+  set removed 0
+  while { $driver ne "NULL" && [string match ${prefix}* [[$driver getInst] getName]] } {
+    set repeater [$driver getInst]
+    set feed [[$repeater findITerm A] getNet]
+    set out [$driver getNet]
+    $sink disconnect
+    $sink connect $feed
+    odb::dbInst_destroy $repeater
+    if { [llength [$out getITerms]] == 0 } {
+      odb::dbNet_destroy $out
+    }
+    set driver [::wqm_driver $feed]
+    set removed 1
+  }
+  if { $removed } {
+    lappend touched [$sink getNet]
+    ::wqm_trim_update
+  }
+  if { $driver eq "NULL" } {
+    return $touched
+  }
+  lassign [::wqm_iterm_xy $driver] dx dy
+  lassign [::wqm_iterm_xy $sink] sx sy
+  set length [expr { (abs($sx - $dx) + abs($sy - $dy)) / double($dbu) }]
+  set stages [expr { int(ceil($length / $reach)) }]
+  set load $sink
+  for { set k [expr { $stages - 1 }] } { $k >= 1 } { incr k -1 } {
+    set x [expr { ($dx + ($sx - $dx) * $k / double($stages)) / $dbu }]
+    set y [expr { ($dy + ($sy - $dy) * $k / double($stages)) / $dbu }]
+    set pin [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    set repeater [sta::sta_to_db_inst [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+      -net [[$load getNet] getName] -load_pins $pin -location [list $x $y] -buffer_name $prefix \
+      -net_name ${prefix}_net]]
+    [[$repeater findITerm X] getNet] setSigType CLOCK
+    lappend touched [[$repeater findITerm A] getNet] [[$repeater findITerm X] getNet]
+    set load [$repeater findITerm A]
+  }
+  if { $stages > 1 } {
+    utl::info FLW 949 [format "%s/%s fed over %.0f um, %d repeaters" [[$sink getInst] getName] \
+      [[$sink getMTerm] getName] $length [expr { $stages - 1 }]]
+  }
+  return $touched
+}
+
+proc ::wqm_repeat_sram_feeds { reach } {
+  set touched {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match clkbuf_sram_pin* [$inst getName]] } {
+      lappend touched {*}[::wqm_repeat_feed [$inst findITerm A] $reach clkbuf_sram_feed]
+    }
+  }
+  ::wqm_trim_update
+  return [lsort -unique $touched]
 }
 
 # With placement parasitics, as in a test of these steps on the tree stage's database, each
@@ -524,6 +607,9 @@ proc ::wqm_trim_gates { clock bound } {
       continue
     }
     set driver [$driver getInst]
+    if { [string match clkbuf_gate_feed* [$driver getName]] } {
+      continue
+    }
     set now [::wqm_mean_arrival $registers]
     if { $now < $mean - $bound } {
       set buffer [::wqm_trim_buffer [$clk getNet] [get_pins "[$inst getName]/CLK"] [::wqm_center $inst]]

@@ -220,8 +220,27 @@ proc ::wqm_sram_pin_buffer { inst pin } {
 # deep gates
 # A first guess of 1.2 ns for the branch below the gate places it, then each round measures
 # the branch and moves the join buffer's input to the net that puts the registers at the mean.
+# Where no net within 400 um comes early enough for a gate of port registers, as for the pause
+# gate near the top edge, the join moves beside an earlier net's driver and its feed gets
+# repeaters.
 set deep_guess 1.2
 set joins [dict create]
+set far_joins [dict create]
+set port_gates [dict create]
+set ::wqm_trim_estimate 1
+set port_names {}
+foreach inst [::wqm_port_registers {^(adc_sample|rec_|pause_)}] {
+  lappend port_names [$inst getName]
+}
+foreach gate_name $::wqm_deep_gates {
+  set ports 0
+  foreach inst [::wqm_behind [$block findInst $gate_name]] {
+    if { [$inst getName] in $port_names } {
+      set ports 1
+    }
+  }
+  dict set port_gates $gate_name $ports
+}
 foreach gate_name $::wqm_deep_gates {
   set gate [$block findInst $gate_name]
   lassign [::wqm_center $gate] x y
@@ -246,10 +265,21 @@ foreach round {1 2 3} {
     set buffer [dict get $joins $gate_name]
     set delay [expr { $now - [::wqm_arrival $buffer A] }]
     lassign [::wqm_center $gate] x y
-    set net [::wqm_best_net $tree $x $y $target $delay 400]
-    if { $net ne [[$buffer findITerm A] getNet] } {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $net
+    if { ![dict exists $far_joins $gate_name] || ![dict get $port_gates $gate_name] } {
+      set net [::wqm_best_net $tree $x $y $target $delay 400]
+      if { $net ne [[$buffer findITerm A] getNet] } {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $net
+        incr moved
+        continue
+      } elseif { $now - $target < 0.2 || ![dict get $port_gates $gate_name] } {
+        continue
+      }
+      dict set far_joins $gate_name 1
+    }
+    if { [::wqm_refeed $buffer [expr { [::wqm_arrival $buffer A] - ($now - $target) }] [list $x $y] $tree] ne {} } {
+      estimate_parasitics -placement
+      ::wqm_repeat_feed [$gate findITerm CLK] 600 clkbuf_gate_feed
       incr moved
     }
   }
@@ -319,6 +349,8 @@ foreach round {1 2 3} {
       incr moved
     }
   }
+  estimate_parasitics -placement
+  ::wqm_repeat_sram_feeds 600
   utl::info FLW 948 "round $round: $moved SRAM clock joins moved"
   if { $moved == 0 } {
     break

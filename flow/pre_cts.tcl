@@ -110,7 +110,14 @@ utl::info FLW 931 "[llength $::wqm_detached] clock pins held back from the tree 
 # clkbuf_16 for each cluster of registers within ::wqm_leaf_um and, where the leaves spread,
 # a clkbuf_16 for each cluster of leaves within ::wqm_branch_um. post_cts.tcl joins the gate
 # to the tree at the arrival that puts its registers at the mean.
+# A gate of port registers is held back as well. Hung on a leaf at the mean, the pause gate's
+# 32 pause_sector registers ended a gate and a branch later, 1.0 ns after the mean at ss.
 source $::env(WQM_FLOW)/clock_repair.tcl
+source $::env(WQM_FLOW)/clock_trim.tcl
+set port_registers {}
+foreach inst [::wqm_port_registers {^(adc_sample|rec_|pause_)}] {
+  lappend port_registers [$inst getName]
+}
 set ::wqm_leaf_um 50.0
 set ::wqm_branch_um 250.0
 
@@ -152,6 +159,7 @@ foreach iterm [$port_net getITerms] {
   set inner {}
   set xs {}
   set ys {}
+  set ports 0
   foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
     if { ![$load isInputSignal] } {
       continue
@@ -161,6 +169,9 @@ foreach iterm [$port_net getITerms] {
       lassign [::wqm_iterm_xy $load] x y
       lappend xs $x
       lappend ys $y
+      if { [[$load getInst] getName] in $port_registers } {
+        incr ports
+      }
     }
   }
   set span 0.0
@@ -170,7 +181,7 @@ foreach iterm [$port_net getITerms] {
   }
   if { $inner ne {} } {
     lappend deep_nets {*}$inner
-  } elseif { [llength $xs] > 64 || $span > 600 } {
+  } elseif { [llength $xs] > 64 || $span > 600 || $ports > 0 } {
     lappend deep_nets [[$gate findITerm GCLK] getNet]
   } else {
     continue
@@ -178,8 +189,8 @@ foreach iterm [$port_net getITerms] {
   lappend ::wqm_deep_gates [$gate getName]
   lappend ::wqm_detached [list [$gate getName] CLK [$port_net getName]]
   $iterm disconnect
-  utl::info FLW 937 [format "%s held back, %d registers over %.0f um, %d gates behind it" [$gate getName] \
-    [llength $xs] $span [llength $inner]]
+  utl::info FLW 937 [format "%s held back, %d registers over %.0f um, %d of them on ports, %d gates behind it" \
+    [$gate getName] [llength $xs] $span $ports [llength $inner]]
 }
 
 set deep_buffers 0
