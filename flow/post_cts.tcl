@@ -530,12 +530,7 @@ foreach round {1 2 3} {
       continue
     }
     set buffer [$block findInst clkbuf_port_late_$index]
-    set registers {}
-    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend registers [$iterm getInst]
-      }
-    }
+    set registers [::wqm_flops_below [[$buffer findITerm X] getNet]]
     set excess [expr { [::wqm_mean_arrival $registers] - $mean }]
     if { abs($excess) < 0.1 } {
       continue
