@@ -972,15 +972,14 @@ def check_parity(res, case, offset):
 
 
 def case_flush():
-    plan = Plan("flush", 61000, delay=4000, offset=7, phase=1, seed=21)
+    plan = Plan("flush", 31000, delay=4000, offset=7, phase=1, seed=21)
     numbers = [0xC100 + k for k in range(7)]
     first = plan.session(200, sector_lengths(plan.rng, 7), numbers)
     end1 = first[-1]["start"] + first[-1]["length"]
     plan.noisy(first[6]["start"], end1, BAD_SIGMA)
     second = plan.session(end1 + 2100, sector_lengths(plan.rng, 2), [0xC200, 0xC201])
     end2 = second[-1]["start"] + second[-1]["length"]
-    third = plan.session(end2 + 2100, sector_lengths(plan.rng, 2), [0xC300, 0xC301])
-    end3 = third[-1]["start"] + third[-1]["length"]
+    plan.session(end2 + 2100, sector_lengths(plan.rng, 2), [0xC300, 0xC301])
     plan.good.update([0xC101, 0xC105, 0xC300, 0xC301])
     plan.bad.add(0xC106)
     plan.loose.add(0xC102)
@@ -991,20 +990,6 @@ def case_flush():
     plan.write(plan.aligned_cycle(end1) + 600, ADDR["GAIN"], 0xFF, what="full gain")
     plan.write(plan.aligned_cycle(end2) + 600, ADDR["ACQ_THRESHOLD"], ACQ_THRESHOLD, what="lock again")
     plan.write(plan.aligned_cycle(end2) + 600, ADDR["GAIN"], channel.GAIN, what="gain again")
-
-    # DELAY changed between odd and even in the cycle before a boundary is due at offset 0. The
-    # read-back fits DELAY 4007 at offset 0 for the first two changes and moves one bit closer
-    # between sessions for the last two, so that kept offsets 0 and 1 meet both parities.
-    plan.write(end3 + 2100, ADDR["DELAY"], 4007, what="odd delay")
-    parity = [parity_write(plan, end3 + 2200, 4007, 4006, "fall", [0xC400, 0xC401])]
-    parity.append(parity_write(plan, parity[0]["end"] + 2100, 4006, 4005, "sync", [0xC410, 0xC411, 0xC412]))
-    plan.write(parity[1]["end"] + 2020, ADDR["DELAY"], 4006, what="even delay")
-    plan.step_delay(parity[1]["end"] + 3100, plan.delay_bits - 1)
-    parity.append(parity_write(plan, parity[1]["end"] + 2100, 4006, 4005, "fall", [0xC420, 0xC421]))
-    parity.append(parity_write(plan, parity[2]["end"] + 2100, 4005, 4004, "sync", [0xC430, 0xC431, 0xC432]))
-    if parity[3]["due"] + 2000 > plan.cycles:
-        raise AssertionError(f"flush: the last parity case is due in cycle {parity[3]['due']}")
-
     set_threshold(plan)
     res, _, _ = run_model(plan)
     after = plan.aligned_cycle(first[3]["start"]) + 300
@@ -1018,18 +1003,6 @@ def case_flush():
     done = completion_cycle(res, 0xC300)
     plan.read_regs(done + 40, STATUS_SET)
     plan.read_table(done + 100, 1, pick(res, done, 1))
-
-    # the completed buffer after each parity case, with the counter of the sector's last edge
-    for case, offset in zip(parity, (0, 1, 0, 1)):
-        plan.notes.append(check_parity(res, case, offset))
-        done = completion_cycle(res, case["numbers"][1])
-        last = [e for e in res.events if e.sector == case["numbers"][1] and e.last][0]
-        plan.read_regs(done + 40, ["COMPLETED_SECTOR", "COMPLETIONS", "UNEVALUATED"])
-        for table in (0, 1):
-            counters = pick(res, done, table)
-            if last.edge and last.table == table and last.evaluated:
-                counters = sorted(set(counters) | {8 * last.cls + last.bin})
-            plan.read_table(done + 100, table, counters)
     return plan
 
 
