@@ -524,10 +524,13 @@ class Model:
             bnd["delay"] = delay_at_port(bnd["cycle"])
             bnd["pair"] = bnd["cycle"] + bnd["delay"] // 2
             bnd["epoch"] = index
+        # Read the session at the ports from the events taken there. A flush drops held events and
+        # appends its own entry, and neither changes that session.
+        taken = list(boundaries)
         flush_errors = []
         for w in flushes:
             held = [o for o in boundaries if o["cycle"] < w < o["pair"]]
-            before = [o for o in boundaries if o["cycle"] < w]
+            before = [o for o in taken if o["cycle"] < w]
             open_at_ports = bool(before) and before[-1]["kind"] == "sync"
             if held or open_at_ports:
                 flush_errors.append(w + 1)

@@ -332,3 +332,15 @@ def test_window_just_after_a_delay_change_is_not_modelled():
     with pytest.raises(NotImplementedError, match="34 cycles"):
         Model(stim, writes + [(end + 2099, ADDR["DELAY"], 64)], tail=plan.tail).run()
     Model(stim, writes + [(end + 2099 - 40, ADDR["DELAY"], 64)], tail=plan.tail).run()
+
+
+def test_second_flush_with_the_session_open_at_the_ports_sets_flush_error():
+    plan = Plan("parity", 14000, delay=201, offset=0, seed=9)
+    first = plan.session(200, [2060], [1])
+    end = first[0]["start"] + first[0]["length"]
+    plan.write(end + 200, ADDR["DELAY"], 201, what="idle flush")
+    second = plan.session(end + 2100, [2060, 2060], [2, 3])
+    plan.write(second[1]["start"] + 200, ADDR["DELAY"], 201, what="open flush")
+    res, _, _ = run_model(plan)
+    assert res.reg_value("ERROR", second[0]["start"]) & 4 == 0
+    assert res.reg_value("ERROR", second[1]["start"] + 400) & 4
