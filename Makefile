@@ -303,7 +303,7 @@ clean-flow:
 .PHONY: bench cases model-test histogram-bench function ci
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")
-BENCH_RUNS := workload hits_hold reset_ch reset_p delay_max delay_min rules blank odd flush regs scores
+BENCH_RUNS := workload hits_hold reset_ch reset_p delay_max delay_min rules blank odd flush regs scores delay_parity
 
 bench:
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(NUM_CORES) --Mdir $(ROOT)/build/bench/obj \

@@ -955,18 +955,18 @@ def check_parity(res, case, offset):
     second = sectors[case["numbers"][1]]
     bit = 2 * case["due"] + case["old"] % 2 + offset
     if [(q["kind"], q["offset"]) for q in acquired] != [("new", offset)]:
-        raise AssertionError(f"flush: DELAY {case['old']} session acquires {acquired}")
+        raise AssertionError(f"delay_parity: DELAY {case['old']} session acquires {acquired}")
     if bit >> 1 == case["due"]:
         ended = (bit, True, False)
     else:
         ended = (2 * case["due"] + 2, False, True)
     if (second.end_bit, second.evaluated, second.number in paused) != ended:
-        raise AssertionError(f"flush: sector {second.number:#x} ends at {second.end_bit}, evaluated "
+        raise AssertionError(f"delay_parity: sector {second.number:#x} ends at {second.end_bit}, evaluated "
                              f"{second.evaluated}, expected {ended}")
     if case["kind"] == "sync":
         third = case["numbers"][2]
         if (third in sectors and third in paused) != (bit >> 1 == case["due"]):
-            raise AssertionError(f"flush: sector {third:#x} verdict with the sync at bit {bit}")
+            raise AssertionError(f"delay_parity: sector {third:#x} verdict with the sync at bit {bit}")
     return f"{case['kind']} at offset {offset}, boundary at aligned bit {bit}, pauses " + \
         ", ".join(hex(n) for n in paused if n in case["numbers"])
 
@@ -1003,6 +1003,50 @@ def case_flush():
     done = completion_cycle(res, 0xC300)
     plan.read_regs(done + 40, STATUS_SET)
     plan.read_table(done + 100, 1, pick(res, done, 1))
+    return plan
+
+
+def case_delay_parity():
+    plan = Plan("delay_parity", 41000, delay=4007, offset=0, phase=1, seed=23)
+
+    # scored session for the threshold
+    numbers = [0xE000 + k for k in range(3)]
+    first = plan.session(200, sector_lengths(plan.rng, 3), numbers)
+    end = first[-1]["start"] + first[-1]["length"]
+    plan.noisy(first[2]["start"], end, BAD_SIGMA)
+    plan.good.add(numbers[1])
+    plan.bad.add(numbers[2])
+
+    # Write the same DELAY again to clear the kept offset, so that the first parity session acquires
+    # anew. It comes after the session's fall has left the boundary FIFO, or the flush would drop it.
+    plan.write(end + 2040, ADDR["DELAY"], 4007, what="offset cleared")
+
+    # DELAY changed between odd and even in the cycle before a boundary is due at offset 0. The
+    # read-back fits DELAY 4007 at offset 0 for the first two changes and moves one bit closer
+    # between sessions for the last two, so that kept offsets 0 and 1 meet both parities.
+    parity = [parity_write(plan, end + 2100, 4007, 4006, "fall", [0xE100, 0xE101])]
+    parity.append(parity_write(plan, parity[0]["end"] + 2100, 4006, 4005, "sync", [0xE110, 0xE111, 0xE112]))
+    plan.write(parity[1]["end"] + 2020, ADDR["DELAY"], 4006, what="even delay")
+    plan.step_delay(parity[1]["end"] + 3100, plan.delay_bits - 1)
+    parity.append(parity_write(plan, parity[1]["end"] + 2100, 4006, 4005, "fall", [0xE120, 0xE121]))
+    parity.append(parity_write(plan, parity[2]["end"] + 2100, 4005, 4004, "sync", [0xE130, 0xE131, 0xE132]))
+    if parity[3]["due"] + 2000 > plan.cycles:
+        raise AssertionError(f"delay_parity: the last parity case is due in cycle {parity[3]['due']}")
+
+    set_threshold(plan)
+    res, _, _ = run_model(plan)
+
+    # the completed buffer after each parity case, with the counter of the sector's last edge
+    for case, offset in zip(parity, (0, 1, 0, 1)):
+        plan.notes.append(check_parity(res, case, offset))
+        done = completion_cycle(res, case["numbers"][1])
+        last = [e for e in res.events if e.sector == case["numbers"][1] and e.last][0]
+        plan.read_regs(done + 40, STATUS_SET)
+        for table in (0, 1):
+            counters = pick(res, done, table)
+            if last.edge and last.table == table and last.evaluated:
+                counters = sorted(set(counters) | {8 * last.cls + last.bin})
+            plan.read_table(done + 100, table, counters)
     return plan
 
 
@@ -1182,7 +1226,7 @@ def case_scores():
 
 
 CASES = [case_workload, case_hits_hold, case_reset_ch, case_reset_p, case_delay_max, case_delay_min,
-         case_rules, case_blank, case_odd, case_flush, case_regs, case_scores]
+         case_rules, case_blank, case_odd, case_flush, case_regs, case_scores, case_delay_parity]
 
 
 def main():
