@@ -5,7 +5,8 @@ cd "$(dirname "$0")/.."
 
 passed=0
 failed=0
-mkdir -p build/ci
+# make bench writes its logs into build/bench but does not create it
+mkdir -p build/ci build/bench
 
 step() {
   local name=$1
@@ -39,6 +40,7 @@ step histogram_bench bash tests/run_histogram_tb.sh
 step reset_xcheck make reset-xcheck
 step withdrawn_bad_input expect_failure python3 scripts/check_withdrawn.py tests/cases/withdrawn_bad.v
 step function signoff_only build/signoff/ci-function --only lock,design,bench,coverage,mutants -j 8
+step delay_parity_bench make bench BENCH_RUNS=delay_parity
 step flow_place make place
 step withdrawn_netlist python3 scripts/check_withdrawn.py build/flow/results/sky130hd/wqm/base/1_2_yosys.v
 step early signoff_only build/signoff/ci-early --early build/flow/results/sky130hd/wqm/base/3_place.odb
