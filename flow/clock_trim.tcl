@@ -19,12 +19,19 @@ proc ::wqm_mean_arrival { insts } {
 
 # A clock buffer moves to the tree net whose arrival is nearest the one wanted at its input,
 # and beside that net's driver, so that the long wire to its sinks hangs on the buffer alone.
-# Distance counts at 0.2 ns per mm against the buffer's present wire. It returns the net that
-# the buffer left, or {} where it stays.
-proc ::wqm_refeed { buffer want sinks_xy tree } {
+# Distance counts at 0.2 ns per mm against the buffer's present wire. A feed that will get
+# repeaters every reach um (::wqm_repeat_feed) counts 0.3 ns a repeater as well, what each
+# took at ss on the routed feeds of run trial-1.1g; without it the joins swung between long
+# and short feeds. It returns the net that the buffer left, or {} where it stays.
+proc ::wqm_repeaters { length reach } {
+  return [expr { $reach > 0 ? max(0, int(ceil($length / $reach)) - 1) : 0 }]
+}
+
+proc ::wqm_refeed { buffer want sinks_xy tree { reach 0 } } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [::wqm_center $buffer] bx by
   set now [expr { (abs($bx - [lindex $sinks_xy 0]) + abs($by - [lindex $sinks_xy 1])) / double($dbu) }]
+  set now_repeaters [::wqm_repeaters $now $reach]
   set best NULL
   set best_cost 1e9
   set own [[$buffer findITerm X] getNet]
@@ -34,7 +41,8 @@ proc ::wqm_refeed { buffer want sinks_xy tree } {
       continue
     }
     set length [expr { (abs($nx - [lindex $sinks_xy 0]) + abs($ny - [lindex $sinks_xy 1])) / double($dbu) }]
-    set cost [expr { abs($arrival + 2e-4 * ($length - $now) - $want) + 1e-4 * $length }]
+    set extra [expr { 0.3 * ([::wqm_repeaters $length $reach] - $now_repeaters) }]
+    set cost [expr { abs($arrival + 2e-4 * ($length - $now) + $extra - $want) + 1e-4 * $length }]
     if { $cost < $best_cost } {
       set best_cost $cost
       set best $candidate
@@ -275,6 +283,7 @@ set ::wqm_trim_port 0.25
 set ::wqm_trim_spread 0.6
 set ::wqm_trim_gate 0.4
 set ::wqm_trim_index 0
+set ::wqm_feed_reach 600
 
 proc ::wqm_trim_srams { } {
   set block [ord::get_db_block]
@@ -302,7 +311,7 @@ proc ::wqm_trim_srams { } {
       }
       set box [$iterm getBBox]
       set xy [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-      set old [::wqm_refeed $buffer [expr { [::wqm_arrival $buffer A] - $excess }] $xy $tree]
+      set old [::wqm_refeed $buffer [expr { [::wqm_arrival $buffer A] - $excess }] $xy $tree $::wqm_feed_reach]
       ::wqm_trim_update
       if { $old ne {} } {
         lappend touched $old [[$buffer findITerm A] getNet] [$iterm getNet]

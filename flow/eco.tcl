@@ -36,7 +36,7 @@ lappend touched {*}[::wqm_trim_gates clk_ch $::wqm_trim_gate]
 lappend touched {*}[::wqm_trim_ports clk_ch {^(adc_sample|rec_|pause_)}]
 lappend touched {*}[::wqm_trim_spread clk_ch]
 lappend touched {*}[::wqm_trim_srams]
-lappend touched {*}[::wqm_repeat_sram_feeds 600]
+lappend touched {*}[::wqm_repeat_sram_feeds $::wqm_feed_reach]
 
 # data slew and capacitance, from the SPEF
 ::wqm_fix_slew 1

@@ -84,7 +84,7 @@ set ::wqm_trim_port 0.3
 set touched [::wqm_trim_ports clk_ch {^(adc_sample|rec_|pause_)}]
 lappend touched {*}[::wqm_trim_ports pclk {^apb_}]
 lappend touched {*}[::wqm_trim_srams]
-lappend touched {*}[::wqm_repeat_sram_feeds 600]
+lappend touched {*}[::wqm_repeat_sram_feeds $::wqm_feed_reach]
 
 # Sizing up a driver shortens its paths, so hold is repaired again with a small margin.
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose

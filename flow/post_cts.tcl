@@ -277,9 +277,10 @@ foreach round {1 2 3} {
       }
       dict set far_joins $gate_name 1
     }
-    if { [::wqm_refeed $buffer [expr { [::wqm_arrival $buffer A] - ($now - $target) }] [list $x $y] $tree] ne {} } {
+    if { [::wqm_refeed $buffer [expr { [::wqm_arrival $buffer A] - ($now - $target) }] [list $x $y] $tree \
+        $::wqm_feed_reach] ne {} } {
       estimate_parasitics -placement
-      ::wqm_repeat_feed [$gate findITerm CLK] 600 clkbuf_gate_feed
+      ::wqm_repeat_feed [$gate findITerm CLK] $::wqm_feed_reach clkbuf_gate_feed
       incr moved
     }
   }
@@ -345,12 +346,12 @@ foreach round {1 2 3} {
     }
     set box [[[$block findInst $inst_name] findITerm $pin] getBBox]
     set pin_xy [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
-    if { [::wqm_refeed $buffer [expr { [::wqm_arrival $buffer A] - $excess }] $pin_xy $tree] ne {} } {
+    if { [::wqm_refeed $buffer [expr { [::wqm_arrival $buffer A] - $excess }] $pin_xy $tree $::wqm_feed_reach] ne {} } {
       incr moved
     }
   }
   estimate_parasitics -placement
-  ::wqm_repeat_sram_feeds 600
+  ::wqm_repeat_sram_feeds $::wqm_feed_reach
   utl::info FLW 948 "round $round: $moved SRAM clock joins moved"
   if { $moved == 0 } {
     break
