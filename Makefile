@@ -306,6 +306,7 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$
 BENCH_RUNS := workload hits_hold reset_ch reset_p delay_max delay_min rules blank odd flush regs scores delay_parity
 
 bench:
+	mkdir -p $(ROOT)/build/bench
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(NUM_CORES) --Mdir $(ROOT)/build/bench/obj \
 		--top-module wqm_tb $(addprefix $(ROOT)/,$(RTL_FILES)) $(wildcard $(ROOT)/tb/models/*.v) $(ROOT)/tb/wqm_tb.sv \
 		> $(ROOT)/build/bench/build.log
