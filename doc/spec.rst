@@ -653,6 +653,14 @@ its registers at the mean of all ``clk_ch`` registers. The hook measures each
 branch and moves the join until the gate's clock pin is within 0.1 ns of that
 target or three rounds have passed.
 
+A gate of port registers is held back in the same way, whatever its size. The
+pause gate's 32 ``pause_sector`` registers lie near their pins at the north
+edge, where the nearest tree nets are leaves at the mean, so hung on a leaf they
+ended a gate and a branch later, 1.0 ns after the mean at ss (run full-1.1f).
+Where no net within 400 um is early enough for such a gate, its join moves
+beside the driver of an earlier tree net, as the SRAM joins below do, and its
+feed gets repeaters.
+
 The ungated registers exchange data with gated ones in every unit, so they are
 balanced against the gated branches. The builder's latency balancer does this
 with at most four delay buffers in series (34 in all at run tree-trials, against
@@ -667,7 +675,11 @@ The SRAM clock pins are held back too. Each is driven by a ``clkbuf_16`` beside
 the macro (SRAM inputs, below), which joins the built tree through a
 ``clkbuf_4``. The hook measures each pin and moves that join buffer, beside the
 driver of an earlier or later tree net, until the pin is within 0.1 ns of its
-target or three rounds have passed:
+target or three rounds have passed. A feed from a join to its pin buffer, or
+to a far gate, that is longer than 600 um gets ``clkbuf_16`` repeaters evenly
+along it, after every move of its join. Without them a feed of 1.8 mm gave the
+pin buffer 0.70 ns of input slew at ss and the SRAM clock pin 0.084 ns, over
+its 0.08 ns bound (run full-1.1f). The pins are placed as follows:
 
 .. list-table::
    :header-rows: 1
@@ -729,7 +741,8 @@ the routed layout with sign-off's extraction and trims the tree, in this order:
   brings them nearest the mean. A late leaf's driver moves onto the net above
   its own, and another late register onto the net that drives its leaf, where
   that net already meets the clock pin slew limit;
-- an SRAM clock pin more than 0.25 ns from its target has its join buffer moved.
+- an SRAM clock pin more than 0.25 ns from its target has its join buffer moved,
+  and its feed gets repeaters as in the tree stage.
 
 Each move is timed before the next, a late move that brings its registers no
 nearer the mean is taken back, and nothing moves past a clock gate. The round

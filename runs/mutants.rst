@@ -164,3 +164,20 @@ The model tests pass (25, two of them new). ``signoff run --only gatesim``
 from all four starts. The final netlist was not simulated, because the
 second ECO round's layout was not in this build tree, and nothing beyond
 the function group was run.
+
+function-1.1g: the check passes
+-------------------------------
+
+Run function-1.1g is ``signoff run signoff/wqm.toml --only
+lock,design,bench,coverage,mutants -j 1`` with ``signoff`` 1.6d at commit
+def208e, whose RTL differs from ce633f2 by the delay-line register of commit
+92376ea. The check now sets mutants 2 and 13 aside by its rule (each changes
+only a RAM's idle pins, unused reads, the order of words or scan mode) and
+draws others in their place, and the bench catches 26 of 30 over all modules
+and 18 of 20 in control logic, so the mutant check passes and its pending row
+is gone. Whether the rule or the changed RTL set mutant 2 aside was not
+examined. The survivors are 20, 21, 26 and 27 over all modules and 98 and
+106 in control logic, as in mh-1 less mutant 2; the reasoning above for each
+still stands. The extra run ``delay_parity`` is not one of the bench runs that
+the check uses.
+

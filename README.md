@@ -191,7 +191,7 @@ The picture is the release-1.0.1 layout.
 | equivalence, gate simulation, crossings | pass | pass | `signoff` |
 | hand-off views | equal to the rebuilt ones; models within 20 ps of flat timing | equal; 31 of 31 view checks pass, models within 4.8 ps (release-1.0.2) | `signoff` rebuilt, `make check-views` |
 | coverage | 90% of lines and branches | 99.23% of lines, 98.65% of branches | `signoff` coverage |
-| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 18 of 20 | `signoff` mutants |
+| mutants | 26 of 30, 14 of 20 in control logic | 25 of 30 (open), 18 of 20; 26 of 30 and 18 of 20 at main (run function-1.1g) | `signoff` mutants |
 
 The update latency (R2: five cycles) is 4.5 cycles by construction, and the
 histogram unit bench asserts it on every counter write while it drives one counter in
@@ -208,9 +208,10 @@ release-1.0.1's synthesized netlist (35,707 instances) or its final netlist (43,
 
 ## RTL freeze
 
-The RTL is frozen at the content of commit e694a1d, which no later commit
-has changed. At freeze it synthesizes to 35,697 cells with scan at
-`EQ_TAPS` = 9. The outline that 48% utilization and an aspect ratio of 3:2
+The RTL was frozen at the content of commit e694a1d, where it synthesized to
+35,697 cells with scan at `EQ_TAPS` = 9. Commit 92376ea has changed it once
+since, for the `DELAY` parity fault that the testbench run `delay_parity`
+shows (below): one register in the delay line. The outline that 48% utilization and an aspect ratio of 3:2
 give is a die of 2,683.64 x 1,797.92 um and a core of 2,663.4 x 1,776.2 um.
 From freeze on, an RTL change needs a reason from a report, a review or a
 failing test.
@@ -225,7 +226,15 @@ Closed:
   (`doc/design_review.rst`).
 - The full RTL, the Python reference model, and the self-checking testbench
   with twelve runs, all passing on the RTL and on both netlists (`signoff`
-  bench and gatesim).
+  bench and gatesim), and a thirteenth run, `delay_parity`, that `make bench`
+  and CI run on the RTL.
+- A `DELAY` write that changes the value between odd and even in the cycle
+  before a boundary is due: the boundary presented in pair cycle *w* took its
+  position in the pair from the new value, so it landed one bit off, or at kept
+  offset 1 was dropped by the flush. Commit 92376ea registers the position
+  beside `bnd_valid`. The run `delay_parity` covers it at kept offsets 0 and 1
+  in both directions (a fall and a sync each), and fails on the delay line
+  before that commit with 86 errors.
 - The flow from a clean checkout to GDS (`make signoff`), as of release
   1.0.2 (`runs/closure.rst`): the two ECO rounds on the routed database
   (`make eco`, `make eco2`) are left the last slew, hold, port-skew and
@@ -251,21 +260,22 @@ Closed:
   check, each seen to fail on its bad input.
 
 Open (`signoff/pending` holds the mutant check, and the port-register skew, clock slew, views, the SRAM clock pin slew and sign-off's reading of the SRAM clock pins' uncertainty (a `tool:` row) for main's flow while release 1.1 is not built; the rest are weaknesses):
-- Mutants: 25 of 30 caught over all modules in run mh-1, and again in
-  release-1.0, closure-2, release-1.0.1 and release-1.0.2 (bar 26); 18 of 20 in control logic pass their
-  bar of 14. The five survivors change no output
-  that any input reaches, by reasoning from the RTL and an instrumented
-  simulation of the twelve runs, not by a proof: three drop a reset from registers that reload from
-  reset-held inputs before the reset ends, and two need events that the run
-  filter and the boundary spacing keep from the margin unit
-  (`runs/mutants.rst`).
+- Mutants at release 1.0.2: 25 of 30 caught over all modules (bar 26), 18 of
+  20 in control logic (bar 14). At main, `signoff` 1.6d sets mutants 2 and 13
+  aside by its rule and draws others, and the bench catches 26 of 30 and 18 of
+  20 (run function-1.1g), so the check passes there. The four survivors change
+  no output that any input reaches, by reasoning from the RTL and an
+  instrumented simulation, not by a proof: three drop a reset from registers
+  that reload from reset-held inputs before the reset ends, and one needs
+  events that the run filter and the boundary spacing keep from the margin
+  unit (`runs/mutants.rst`).
 - A blank acquisition window locks without evidence (review row 25).
-- A `DELAY` write that changes the value between odd and even: the boundary
-  that the delay line presents in pair cycle *w* takes its bit position within
-  the pair from the new value (`bnd_pos` follows `DELAY` directly), while the
-  aligner still uses the old window, so that boundary lands one bit off. This
-  was found by reading the RTL and was not simulated; no test covers it, and
-  the RTL is frozen.
+- The run `delay_parity` is not one of sign-off's bench runs, since the twelve
+  locked runs are the most that the bench takes. It therefore runs on the RTL
+  only, in `make bench` and CI, and has no gate simulation, coverage or mutant
+  runs. Its pass test is the last lines of the log, not sign-off's stricter
+  reading. The model leaves the window of the 34 pair cycles after a `DELAY`
+  change unmodelled, so no case reads it.
 - The rule that picks the unchanged nets to route again in an ECO round
   follows the detailed router's window size and offsets, as read from the
   upstream router source and the geometry of the pins that stopped it. If a
@@ -292,13 +302,13 @@ Open (`signoff/pending` holds the mutant check, and the port-register skew, cloc
 The test command is `make ci` (`.ci/run` installs what it needs and calls
 it). It runs the model's tests, the histogram unit bench, the withdrawal
 check on a bad and a real netlist, `signoff run --only
-lock,design,bench,coverage,mutants`, the four-state reset simulation, the flow through detailed placement,
+lock,design,bench,coverage,mutants`, the testbench run `delay_parity`, the four-state reset simulation, the flow through detailed placement,
 `signoff run --early` on the placed database, the placed-design check, the
 scan shift simulation and the layout metrics.
 
 | target | what it does |
 |---|---|
-| `make bench` | builds the testbench with Verilator and runs the twelve runs |
+| `make bench` | builds the testbench with Verilator and runs the twelve sign-off runs and `delay_parity` |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make histogram-bench` | the histogram engine's unit bench |
 | `make place` | memory release, synthesis, floorplan, grid, scan and placement |
