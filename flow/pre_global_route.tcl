@@ -7,17 +7,6 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
-# The count buses cross the macro rows through the channels, beside the SRAMs' channel pins,
-# and run full-1.1g stopped with one net of them forced over lead_b1_k0 (13 gcells of no
-# capacity at the mouth of its channel after 60 rounds). The channels hold few cells, so met2
-# there takes the adjustment of met3 and met4.
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-foreach blockage [[ord::get_db_block] getBlockages] {
-  set box [$blockage getBBox]
-  set_global_routing_region_adjustment [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }] \
-    [expr { [$box xMax] / double($dbu) }] [expr { [$box yMax] / double($dbu) }]] -layer met2 -adjustment 0.1
-}
-
 # The stock 30 rounds of congestion repair stopped with two gcells one track over in the strip
 # north of the north macro row (3,277 overflowing gcells after 5 rounds, 64 after 10, 2 after
 # 30), still falling, so the router takes up to 60.
