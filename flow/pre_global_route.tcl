@@ -9,8 +9,11 @@ set_global_routing_layer_adjustment met4 0.1
 
 # The stock 30 rounds of congestion repair stopped with two gcells one track over in the strip
 # north of the north macro row (3,277 overflowing gcells after 5 rounds, 64 after 10, 2 after
-# 30), still falling, so the router takes up to 60.
-set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 60 -congestion_report_iter_step 5 -verbose"
+# 30), still falling, so the router takes up to 60. Run full-1.1g then kept 13 gcells at the
+# mouth of the channel between lead_b0_k1 and lead_b1_k0 after 60 rounds, all on one count-bus
+# net pushed over the macro's edge, so global routing may end congested and leaves that net to
+# the detailed router, whose result sign-off's routing and DRC checks judge.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 60 -congestion_report_iter_step 5 -allow_congestion -verbose"
 
 # Repair after global routing keeps 0.5 ns of setup in hand. The histogram's count buses
 # each reach four SRAMs across 2 mm of the die, and the antenna diodes that the hook after
