@@ -1,19 +1,19 @@
 source $::env(WQM_FLOW)/tie_padding.tcl
 
-# Lower adjustments than the stock 0.2 everywhere, set here rather than for the whole flow
-# because the placer reads them too and would inflate the cells.
+# Adjustments of the global router, set here rather than for the whole flow because the
+# placer reads them too and would inflate the cells. At 0.35 on met2, run full-1.1g stopped
+# after 60 rounds with one count-bus net pushed over the edge of lead_b1_k0 (13 gcells of no
+# capacity), since the vertical tracks at the mouth of the channel beside it were full; 0.30
+# gives each gcell there about one more met2 track.
 set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
 # The stock 30 rounds of congestion repair stopped with two gcells one track over in the strip
 # north of the north macro row (3,277 overflowing gcells after 5 rounds, 64 after 10, 2 after
-# 30), still falling, so the router takes up to 60. Run full-1.1g then kept 13 gcells at the
-# mouth of the channel between lead_b0_k1 and lead_b1_k0 after 60 rounds, all on one count-bus
-# net pushed over the macro's edge, so global routing may end congested and leaves that net to
-# the detailed router, whose result sign-off's routing and DRC checks judge.
-set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 60 -congestion_report_iter_step 5 -allow_congestion -verbose"
+# 30), still falling, so the router takes up to 60.
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 60 -congestion_report_iter_step 5 -verbose"
 
 # Repair after global routing keeps 0.5 ns of setup in hand. The histogram's count buses
 # each reach four SRAMs across 2 mm of the die, and the antenna diodes that the hook after
