@@ -105,8 +105,7 @@ $(STAMPS)/global_place.done: $(STAMPS)/global_place.inputs
 place: $(STAMPS)/place.done
 
 $(STAMPS)/place.inputs: $(STAMPS)/global_place.done FORCE
-	$(call hash_inputs,$(RESULTS)/3_3_place_gp.odb $(ROOT)/flow/tie_padding.tcl $(ROOT)/flow/channels.tcl \
-		$(FLOW_CONFIG),)
+	$(call hash_inputs,$(RESULTS)/3_3_place_gp.odb $(ROOT)/flow/tie_padding.tcl $(FLOW_CONFIG),)
 
 $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc

@@ -63,7 +63,6 @@ export PDN_TCL = $(WQM_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.55
 export PRE_IO_PLACEMENT_TCL = $(WQM_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(WQM_FLOW)/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(WQM_FLOW)/channels.tcl
 export PRE_DETAIL_PLACE_TCL = $(WQM_FLOW)/tie_padding.tcl
 
 # routing: signals on met1 to met4, met5 for the grid alone

@@ -123,7 +123,7 @@ def check_macros(block, plan, core):
 
 
 def check_keepouts(block, plan, macro_boxes):
-    # hard through global placement, soft from the resize step on
+    # hard through placement, soft from the tree stage on
     blocked = [box_um(block, blockage.getBBox()) for blockage in block.getBlockages()]
     covered = all(any(all(abs(a - b) < 0.01 for a, b in zip(channel, box)) for box in blocked) for channel in plan["channels"])
     check("channel blockages", covered, f"{len(blocked)} blockages for {len(plan['channels'])} channels")
