@@ -32,13 +32,12 @@ dict for {key positions} $slots {
   }
 }
 
-# Blockages keep the placer's logic out of the channels between SRAMs, whose mouths otherwise
-# overflow in global routing. They are hard until the tree stage, which makes them soft so
-# that SRAM input and repair buffers may go there. Soft from the start, they let 45 cells into
-# the channel between lead_b0_k1 and lead_b1_k0 at global placement and 139 by global route,
-# whose mouth then kept 171 overflowing gcells after 60 rounds (run full-1.1g).
+# Soft blockages keep the global placer's logic out of the channels between SRAMs, whose
+# mouths otherwise overflow in global routing. Repair buffers may still go there.
 foreach box $wqm_plan(channels) {
   lassign $box x1 y1 x2 y2
-  odb::dbBlockage_create $block [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }] \
-    [expr { round($x2 * $dbu) }] [expr { round($y2 * $dbu) }]
+  set blockage [odb::dbBlockage_create $block \
+    [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }] \
+    [expr { round($x2 * $dbu) }] [expr { round($y2 * $dbu) }]]
+  $blockage setSoft
 }

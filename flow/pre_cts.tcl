@@ -5,11 +5,6 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# channel blockages soft from here on
-foreach blockage [$block getBlockages] {
-  $blockage setSoft
-}
-
 # port buffers
 # Every port that switches gets a buffer beside its pin. Placement buffers most of them, but
 # not the clock ports, scan_mode under case analysis, or the scan outputs stitched after it.

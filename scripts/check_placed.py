@@ -123,10 +123,9 @@ def check_macros(block, plan, core):
 
 
 def check_keepouts(block, plan, macro_boxes):
-    # hard through placement, soft from the tree stage on
-    blocked = [box_um(block, blockage.getBBox()) for blockage in block.getBlockages()]
-    covered = all(any(all(abs(a - b) < 0.01 for a, b in zip(channel, box)) for box in blocked) for channel in plan["channels"])
-    check("channel blockages", covered, f"{len(blocked)} blockages for {len(plan['channels'])} channels")
+    soft = [box_um(block, blockage.getBBox()) for blockage in block.getBlockages() if blockage.isSoft()]
+    covered = all(any(all(abs(a - b) < 0.01 for a, b in zip(channel, box)) for box in soft) for channel in plan["channels"])
+    check("channel blockages", covered, f"{len(soft)} soft blockages for {len(plan['channels'])} channels")
     near = []
     for inst in block.getInsts():
         if is_macro(inst):
