@@ -312,3 +312,34 @@ come from ``signoff`` itself on that layout, as do those of the ECO and release 
      - 0
      -
      - ``sram.rst``
+   * - trial-1.1g
+     - e20ff6e on full-1.1f's placement
+     - tree stage to sign-off's extraction (pause gate joined early, feed repeaters); four SRAM clock pins outside their windows
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ``pause.rst``
+   * - trial-1.1g2
+     - 8cb5a42 on trial-1.1g's route
+     - both ECO rounds again, repeaters counted in the moves; ``make check-metrics`` fails only on port registers (0.330 ns at ss against 0.3)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ``pause.rst``
+   * - full-1.1g
+     - e20ff6e to 347adf4, RTL of 92376ea
+     - fresh clone, restarted at stage boundaries (tree stage fix, global route twice); whole sign-off (FAIL: slack, clocks; rebuilt open)
+     - -0.341 (sign-off)
+     - -1.555
+     - met
+     - 0
+     - 0
+     - 50.48% of the core
+     - ``pause.rst``
+
