@@ -334,10 +334,10 @@ come from ``signoff`` itself on that layout, as do those of the ECO and release 
      - ``pause.rst``
    * - full-1.1g
      - e20ff6e to 347adf4, RTL of 92376ea
-     - fresh clone, restarted at stage boundaries (tree stage fix, global route twice); whole sign-off (FAIL: slack, clocks; rebuilt open)
+     - fresh clone, restarted at stage boundaries (tree stage fix, global route twice); whole sign-off (FAIL: slack, clocks; rebuilt and record open)
      - -0.341 (sign-off)
      - -1.555
-     - met
+     - +0.071 (ff)
      - 0
      - 0
      - 50.48% of the core

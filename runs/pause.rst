@@ -128,13 +128,23 @@ channel blockage commits reverted since, which left the placement as it was.
 
 Sign-off of 347adf4's layout is ``signoff run signoff/wqm.toml -j 8`` in the
 run's clone, without ``make views`` first, so ``rebuilt`` is open for want of
-the views. ``make check-metrics`` ran on the same layout and extraction::
+the views, and ``record`` against release 1.0.2's figures. The clone stood
+outside the project's checkout folder, so ``lock`` found no locked files to
+compare (N/A); the lock check passed at main in run function-1.1g. Its verdict
+is SIGNOFF FAIL, with 25 checks passed, DRC (1,312 s), LVS, equivalence, gate
+simulation, IR, antennas and mutants among them, hold at +0.071 ns and
+145.51 mW at tt::
+
+   SIGNOFF FAIL wqm (not signed off): 25 passed; failed: slack, clocks; open: sdc, rebuilt, record
 
    FAIL  slack   setup/func/ss_100C_1v60: -0.34131 ns, u_histogram.g_macro[2].capture_q[7]$_DFF_PN0_/Q
                  to u_histogram.u_ram_lead_b0_k0.u_macro/din0[3]; 14 of 13333 endpoints miss, by 1.555 ns in all
    FAIL  clocks  port_skew/func/ss_100C_1v60/clk_ch: 0.53647 ns (at most 0.5),
                  u_delay_line.bits_q[0]$_DFF_PN0_/CLK at 4.437, mean 3.901; 3 of 85 port registers over
          clocks  pending/slew/*/tt_025C_1v80: nothing fails under the pending row
+
+``make check-metrics`` ran on the same layout and extraction; the table takes
+its figures but for setup and the clock slew, which are sign-off's.
 
 .. list-table::
    :header-rows: 1

@@ -23,7 +23,8 @@ and two 1024x8 macros for the delay line.
 | 1.0 | 5f1bd28 | run release-1.0 at 3209009, views copied in | FAIL under `--release` on mutants; models replaced by 1.0.2's |
 
 A clone of this repository carries no tags, so releases are named by commit.
-Release 1.1 is not built yet (below).
+Release 1.1 is not built yet (below). Every release holds the `DELAY` parity
+fault that commit 92376ea mends at main.
 
 ## Release 1.1 in progress
 
@@ -46,15 +47,37 @@ trials and runs, and `doc/design_review.rst` the two reviews of the plan (rows 2
 to 43). `make check-metrics` bounds the plan's figures, and `make tree-report`
 measures both clock pins of every SRAM.
 
-| figure, final layout, sign-off's extraction | release 1.0.2 | full-1.1 (4b1f45f) | full-1.1c (2ada280) | full-1.1d (b2d9a1f) | full-1.1e (4c62237) | full-1.1f (24570de) |
-|---|---|---|---|---|---|---|
-| `clk_ch` registers at ss, mode `func`: mean, range | 5.273 ns, 4.485 to 5.834 | 4.340 ns, 3.108 to 5.178 | 4.345 ns, 3.766 to 5.136 | 4.355 ns, 3.752 to 5.192 | 4.070 ns, 3.328 to 4.944 | 4.068 ns, 3.350 to 5.120 |
-| SRAM clock pins outside the plan's windows | 12 | 9 | 0 | 0 | 0 | 0 |
-| delay buffers, longest in series | 97, 9 | 35, 4 | 35, 4 | 35, 4 | 37, 4 | 37, 4 |
-| clock power, workload at tt | 11.96 mW | 10.28 mW | 10.14 mW | 10.13 mW | not run (gate simulation failed) | see `runs/sram.rst` |
-| `clk_ch` port registers from the mean, ss | 0.470 ns | 0.799 ns | 0.535 ns | 0.687 ns | 0.338 ns (pause registers off their gate) | 1.002 ns |
-| setup at ss / hold at ff | +0.616 / +0.123 ns | -0.804 / -0.136 ns | +0.643 / +0.034 ns | +0.641 / +0.027 ns | +0.337 / +0.051 ns | +0.107 ns at an SRAM input |
-| sign-off, besides `rebuilt`, `record` and mutants | pass | slack, clocks, electrical fail | clocks, electrical fail | clocks, electrical fail | equivalence, gate simulation, power, IR, SDC fail | clocks fail (port-register skew 1.002 ns at ss, pause_sector clock slew 253 ps at tt); DRC and LVS not finished when this was written |
+| figure, final layout, sign-off's extraction | release 1.0.2 | full-1.1 (4b1f45f) | full-1.1c (2ada280) | full-1.1d (b2d9a1f) | full-1.1e (4c62237) | full-1.1f (24570de) | full-1.1g (347adf4) |
+|---|---|---|---|---|---|---|---|
+| `clk_ch` registers at ss, mode `func`: mean, range | 5.273 ns, 4.485 to 5.834 | 4.340 ns, 3.108 to 5.178 | 4.345 ns, 3.766 to 5.136 | 4.355 ns, 3.752 to 5.192 | 4.070 ns, 3.328 to 4.944 | 4.068 ns, 3.350 to 5.120 | 4.096 ns, 3.589 to 4.814 |
+| SRAM clock pins outside the plan's windows | 12 | 9 | 0 | 0 | 0 | 0 | 0 |
+| delay buffers, longest in series | 97, 9 | 35, 4 | 35, 4 | 35, 4 | 37, 4 | 37, 4 | 40, 5 |
+| clock power, workload at tt | 11.96 mW | 10.28 mW | 10.14 mW | 10.13 mW | not run (gate simulation failed) | see `runs/sram.rst` | not read |
+| `clk_ch` port registers from the mean, ss | 0.470 ns | 0.799 ns | 0.535 ns | 0.687 ns | 0.338 ns (pause registers off their gate) | 1.002 ns | 0.536 ns (`rec_bits`, `rec_valid`) |
+| setup at ss / hold at ff | +0.616 / +0.123 ns | -0.804 / -0.136 ns | +0.643 / +0.034 ns | +0.641 / +0.027 ns | +0.337 / +0.051 ns | +0.107 ns at an SRAM input | -0.341 / +0.071 ns |
+| sign-off, besides `rebuilt`, `record` and mutants | pass | slack, clocks, electrical fail | clocks, electrical fail | clocks, electrical fail | equivalence, gate simulation, power, IR, SDC fail | clocks fail (port-register skew 1.002 ns at ss, pause_sector clock slew 253 ps at tt); DRC and LVS not finished when this was written | slack and clocks fail (below); DRC, LVS, equivalence, gate simulation, IR, antennas and mutants pass |
+
+Run full-1.1g (`runs/pause.rst`) builds the mended RTL of commit 92376ea. Its
+flow holds back the pause gate, whose port registers sat 1.0 ns late in
+full-1.1f, and joins it early enough that its registers lie within 0.15 ns of
+the mean, and it gives every clock feed over 600 um repeaters, counted in the
+trims' moves. The `pause_sector` clock slew at tt now passes. Global routing
+first stopped with one count-bus net pushed over the edge of `lead_b1_k0` at
+the mouth of its channel, which a met2 adjustment of 0.30 (commit 347adf4)
+mended: no overflow and no router violations. Sign-off then failed on two
+items. The delay line's `rec_bits` and `rec_valid` registers (`bits_q`,
+`valid_q`) sit on a split slow leaf 0.536 ns after the mean at ss, which the
+ECO trim kept since the net above it had 0.335 ns of slew. And the count write
+paths into `din0` of `lead_b0_k0` miss setup at ss by up to 0.341 ns (14
+endpoints), with about 12 ns of data behind the SRAM pins' 0.46 ns of
+uncertainty, where full-1.1f kept +0.107 ns. Its `make check-metrics` also
+fails on the insertion target (4.096 ns against 4.0), the delay buffers (5 in
+series against 4), the port registers and the SRAM clock pin slew (0.083 ns
+against 0.08). The trial-1.1g2 of the same tree flow on full-1.1f's placement
+had passed all of those but the port registers (0.330 ns against the plan's
+0.3). Its sign-off (`signoff run` in the run's clone, 25 checks passed) gave
+SIGNOFF FAIL on slack and clocks, with `rebuilt` and `record` open since its
+views were not written, and nothing of it is released.
 
 Runs full-1.1e and full-1.1f (`runs/sram.rst`) add the SRAM input bound and
 margin (below) and a repeater rule for clock wires over 700 um at the tree
@@ -130,7 +153,8 @@ hold reads up to 152 ps too well at ss and 42 ps at ff, and setup too badly. The
 models of 1.0.2 start at the pins, keep the `buf_2`'s slew at each pin, and agree
 with flat timing within 4.8 ps. Use 1.0.2's views.
 
-Open at release 1.0.2: the mutant check (above), the blank acquisition window of
+Open at release 1.0.2: the `DELAY` parity fault (mended at main by commit 92376ea,
+below, and in no release yet), the mutant check (above), the blank acquisition window of
 review row 25, and the weaknesses listed under "What is closed and what is open".
 
 ### Release 1.0.1
@@ -259,7 +283,7 @@ Closed:
   chains, the four-state reset simulation, the layout metrics and the views
   check, each seen to fail on its bad input.
 
-Open (`signoff/pending` holds the mutant check, and the port-register skew, clock slew, views, the SRAM clock pin slew and sign-off's reading of the SRAM clock pins' uncertainty (a `tool:` row) for main's flow while release 1.1 is not built; the rest are weaknesses):
+Open (`signoff/pending` holds the port-register skew, the setup at the SRAM write inputs, the views, the record, the layout check's misses and sign-off's reading of the SRAM clock pins' uncertainty (a `tool:` row) for main's flow while release 1.1 is not built; the rest are weaknesses):
 - Mutants at release 1.0.2: 25 of 30 caught over all modules (bar 26), 18 of
   20 in control logic (bar 14). At main, `signoff` 1.6d sets mutants 2 and 13
   aside by its rule and draws others, and the bench catches 26 of 30 and 18 of
@@ -289,13 +313,13 @@ Open (`signoff/pending` holds the mutant check, and the port-register skew, cloc
   on the SRAM clock pins as `pclk`'s and holds it to `pclk`'s 0.75 ns. `clk_ch`
   alone clocks those pins (`make sram-report` checks it at every corner and
   mode), so the item is open as a `tool:` row in the whole and the early run.
-- Release 1.1 (above) is not built. Its best run, full-1.1c, misses the plan's
-  insertion target (4.345 ns mean at ss against 4.0 ns; a `clkbuf_16` stage
-  takes 0.40 to 0.50 ns at ss and a balanced tree needs the depth of the 1.8 to
-  3.4 mm from the west pin) and its spread (1.370 ns against 1.35), and fails
-  sign-off on the port registers of the pause gate and on a far leaf of the gate
-  tree, both behind a 900 um wire of the builder's gate tree. The next attempt
-  is a repeater rule for long clock wires at the tree stage (`runs/tree.rst`).
+  `signoff` 1.6d reads it the same way (run full-1.1g).
+- Release 1.1 (above) is not built, and the `DELAY` parity mend is in no
+  release. Main's latest layout, full-1.1g, fails sign-off on the port skew of
+  the delay line's `rec_bits` and `rec_valid` registers (0.536 ns at ss against
+  0.5) and on setup into the SRAM write inputs (-0.341 ns at ss), and `make
+  check-metrics` on the insertion target, the delay buffers, the port registers
+  and the SRAM clock pin slew (above, `runs/pause.rst`).
 
 ## Use
 
