@@ -181,3 +181,41 @@ examined. The survivors are 20, 21, 26 and 27 over all modules and 98 and
 still stands. The extra run ``delay_parity`` is not one of the bench runs that
 the check uses.
 
+
+function-1.1h: mutant 2's proof runs out on a busy machine
+------------------------------------------------------------
+
+A CI run of commit f6edd93 failed the mutant check with 25 of 30 over all
+modules: mutant 2 was not set aside but stayed a survivor. The rule that sets
+it aside rests on a proof (``yosys-abc`` with ``pdr``) that ``signoff`` runs
+under a fixed limit of 18 s of CPU time. On this machine the proof ended in
+14.3 s (``-j 8``, nothing else running) and in 14.9 s (``-j 4``), and in three
+other runs, with a layout run beside them, it stopped at the limit::
+
+   9 : 0 163 62 91 139 276 378 335 444 1084     192   804     16.00 sec
+
+The project's ``patience`` multiplies the command's time-outs but not this
+limit: at ``patience`` = 8 the proof ran under ``prlimit --cpu=18`` as before,
+so that change was taken back. CI now runs the function group with four jobs
+in place of eight, which lowers the load but does not remove the dependence.
+Mutant 2 stays unreachable by the reasoning above, so a survivor there is the
+command's limit, not a gap in the bench, and the check stands at the bar with
+no mutant to spare.
+
+The survivors 20, 21, 26 and 27 were examined again with a probe bench of the
+same top outside the repository, over all thirteen runs. Boundaries reached
+the margin unit at least 2,046 cycles apart, apart from one sync followed by
+the fall that a ``DELAY`` flush injects one cycle later in run
+``delay_parity``; there the fall releases both the held edge and the end token
+at the boundary, so line 452 never runs with a release already taken. Eight
+copies of the ``reset_ch`` case with the channel reset asserted in each of
+cycles 3,034 to 3,041, where the probe saw ``add2_q`` and ``read_en`` at 1 and
+a valid event with a non-zero class, passed with mutants 20, 21 and 26 on and
+off. Those copies were scratch files and are not kept.
+
+Run ``delay_parity`` now runs as an extra bench of sign-off
+(``[[extra_bench]]`` in ``signoff/wqm.toml``), so coverage and the mutant
+check take it: line coverage rises from 99.23 to 99.62% and branch coverage
+from 98.65 to 98.92% (run function-1.1h, ``-j 4``), and the mutant figures
+are unchanged, 26 of 30 and 18 of 20 with mutants 2 and 13 set aside. An extra
+bench has no gate simulation and does not count at a release.

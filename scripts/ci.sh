@@ -39,7 +39,9 @@ step model python3 -m pytest -q tests/test_model.py
 step histogram_bench bash tests/run_histogram_tb.sh
 step reset_xcheck make reset-xcheck
 step withdrawn_bad_input expect_failure python3 scripts/check_withdrawn.py tests/cases/withdrawn_bad.v
-step function signoff_only build/signoff/ci-function --only lock,design,bench,coverage,mutants -j 8
+# Four jobs, not eight: the mutant check sets aside one histogram mutant by a proof that takes
+# 14 to 16 s of CPU time against the command's fixed 18 s, and on a busier machine it ran out.
+step function signoff_only build/signoff/ci-function --only lock,design,bench,coverage,mutants -j 4
 step delay_parity_bench make bench BENCH_RUNS=delay_parity
 step flow_place make place
 step withdrawn_netlist python3 scripts/check_withdrawn.py build/flow/results/sky130hd/wqm/base/1_2_yosys.v

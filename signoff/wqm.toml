@@ -14,6 +14,12 @@ synth = "build/flow/results/sky130hd/wqm/base/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/wqm/$variant/6_final.odb"
 gds = "build/flow/results/sky130hd/wqm/$variant/6_final.gds"
 
+# design.json's bench has twelve runs, the most that sign-off takes, so later cases run here
+[[extra_bench]]
+top = "wqm_tb"
+files = ["tb/wqm_tb.sv"]
+plusargs = ["+test=delay_parity"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wqm_func.sdc"]
