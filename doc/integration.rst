@@ -8,12 +8,13 @@ ports and registers are specified in the interface document. This document
 gives what the controller's integration needs beyond them, for the layout that
 sign-off judges, which is that of the second ECO round (``make eco2``).
 
-Figures below name the run that made them. All of them come from run
-release-1.0.2, the release run that the README describes: the pin tables from its
-final database (``scripts/pin_table.py``),
-the clock and port-slack figures from ``make check-views`` on its views and
-sign-off extraction, the clock-tree paths from its timing models, the scan
-chains from its chain report, and the drop from its ``signoff`` run.
+Figures below name the run that made them. The pin tables come from the
+final database of run full-1.1h (``scripts/pin_table.py``), whose views are the
+committed ones. The other figures are still those of run release-1.0.2, the
+release run that the README describes, until release 1.1 is built: the clock
+and port-slack figures from ``make check-views`` on its views and sign-off
+extraction, the clock-tree paths from its timing models, the scan chains from
+its chain report, and the drop from its ``signoff`` run.
 
 Hand-off views
 --------------
@@ -57,10 +58,10 @@ netlists and SPEF are not committed.
      - in this document
 
 The first line of each committed view says that it is generated, by which
-target, and from which run or commit. The committed copies name commit 8077f6a,
-the last commit that changed the design or its flow, and the release run
-release-1.0.2 built them byte for byte; release 1.0.2 (commit 461322a) holds
-them. Releases 1.0 (commit 5f1bd28, with commit 0183440's views) and 1.0.1
+target, and from which run or commit. The committed copies name commit b6fe269,
+the last commit that changed the design or its flow, and come from run
+full-1.1h. Release 1.0.2 (commit 461322a) holds those of commit 8077f6a, which
+its release run built byte for byte. Releases 1.0 (commit 5f1bd28, with commit 0183440's views) and 1.0.1
 (commit debaf80, with commit 99d50fd's) hold models that carry the budgets'
 ``buf_2`` inside their input arcs (below), and are replaced by 1.0.2. The views are
 replaced from a later run as follows.
@@ -87,9 +88,9 @@ carries only the supply straps. The tables below are written by
 holds the abstract to them.
 
 .. pin tables begin
-.. written by scripts/pin_table.py from the eco2 layout, run release-1.0.2
+.. written by scripts/pin_table.py from the eco2 layout, commit b6fe269
 
-The die is 2,683.64 um wide and 1,797.92 um high. Positions are the pin centres
+The die is 2,683.18 um wide and 1,797.92 um high. Positions are the pin centres
 along the edge, measured from the south-west corner of the die, x on the north and south edges
 and y on the west and east edges. A bus lists its bits from bit 0 up.
 
@@ -104,18 +105,18 @@ West edge
      - direction
      - layer
      - position (um)
-   * - ``adc_sample0[7:0]``
-     - input
-     - met3
-     - 918.34, 914.26, 922.42, 927.86, 919.7, 910.18, 906.1, 903.38
    * - ``adc_sample1[7:0]``
      - input
      - met3
-     - 923.78, 912.9, 926.5, 925.14, 921.06, 911.54, 907.46, 904.74
+     - 862.58, 869.38, 892.5, 882.98, 884.34, 895.22, 859.86, 870.74
+   * - ``adc_sample0[7:0]``
+     - input
+     - met3
+     - 863.94, 872.1, 891.14, 881.62, 885.7, 893.86, 861.22, 868.02
    * - ``rst_ch_n``
      - input
      - met3
-     - 916.98
+     - 910.18
    * - ``clk_ch``
      - input
      - met3
@@ -135,27 +136,27 @@ North edge
    * - ``rec_bits[1:0]``
      - input
      - met2
-     - 149.27, 150.19
+     - 150.19, 149.27
    * - ``rec_valid``
      - input
      - met2
-     - 151.11
+     - 152.95
    * - ``rec_sector[31:0]``
      - input
      - met2
-     - 536.59, 546.71, 551.31, 558.67, 539.35, 532.91, 545.79, 542.11, 537.51, 480.47, 508.99, 553.15, 541.19, 479.55, 481.39, 557.75, 550.39, 547.63, 559.59, 540.27, 554.07, 555.91, 554.99, 482.31, 487.83, 544.87, 538.43, 552.23, 543.95, 548.55, 556.83, 543.03
+     - 534.75, 535.67, 551.31, 542.11, 540.27, 528.31, 549.47, 532.91, 545.79, 548.55, 547.63, 558.67, 553.15, 546.71, 538.43, 550.39, 539.35, 557.75, 537.51, 508.07, 541.19, 544.87, 554.07, 555.91, 543.95, 552.23, 556.83, 505.31, 506.23, 543.03, 507.15, 554.99
    * - ``rec_sync``
      - input
      - met2
-     - 549.47
+     - 536.59
    * - ``pause_sector[31:0]``
      - output
      - met2
-     - 2113.47, 2120.83, 2118.99, 2122.67, 2123.59, 2124.51, 2125.43, 2126.35, 2127.27, 2128.19, 2111.63, 2101.51, 2107.03, 2117.15, 2103.35, 2119.91, 2116.23, 2100.59, 2102.43, 2108.87, 2107.95, 2105.19, 2118.07, 2114.39, 2110.71, 2106.11, 2112.55, 2104.27, 2099.67, 2115.31, 2129.11, 2121.75
+     - 2113.47, 2120.83, 2118.99, 2122.67, 2123.59, 2124.51, 2125.43, 2126.35, 2127.27, 2128.19, 2099.67, 2109.79, 2114.39, 2100.59, 2110.71, 2102.43, 2107.95, 2108.87, 2112.55, 2115.31, 2118.07, 2104.27, 2119.91, 2117.15, 2116.23, 2103.35, 2111.63, 2106.11, 2107.03, 2101.51, 2129.11, 2121.75
    * - ``pause_req``
      - output
      - met2
-     - 2109.79
+     - 2105.19
 
 South edge
 ~~~~~~~~~~
@@ -179,51 +180,51 @@ South edge
    * - ``scan_out[7:0]``
      - output
      - met2
-     - 871.47, 891.71, 869.63, 867.79, 902.75, 889.87, 888.03, 876.99
+     - 872.39, 865.95, 873.31, 849.39, 845.71, 895.39, 863.19, 898.15
    * - ``apb_pwdata[31:0]``
      - input
      - met2
-     - 1060.99, 1059.15, 1075.71, 1099.63, 1096.87, 1039.83, 1051.79, 1046.27, 1069.27, 1066.51, 1058.23, 1054.55, 1049.95, 1057.31, 1485.11, 1483.27, 1052.71, 1056.39, 1060.07, 1040.75, 1048.11, 1041.67, 1044.43, 1049.03, 1050.87, 1055.47, 1043.51, 1045.35, 1053.63, 1042.59, 1467.63, 1047.19
-   * - ``apb_penable``
-     - input
-     - met2
-     - 1061.91
+     - 1490.63, 1483.27, 1468.55, 1487.87, 1385.75, 1364.59, 1293.75, 1499.83, 1045.35, 1329.63, 1102.39, 1051.79, 1049.95, 1050.87, 1092.27, 1500.75, 1040.75, 1044.43, 1104.23, 1047.19, 1039.83, 1042.59, 1098.71, 1048.11, 1043.51, 1485.11, 1502.59, 1505.35, 1046.27, 1049.03, 1074.79, 1041.67
    * - ``apb_paddr[12:0]``
      - input
      - met2
-     - 1062.83, 1063.75, 1424.39, 1261.55, 1482.35, 1407.83, 1222.91, 1327.79, 1303.87, 1313.07, 1283.63, 1290.99, 1248.67
+     - 1052.71, 1053.63, 1353.55, 1327.79, 1335.15, 1351.71, 1369.19, 1354.47, 1350.79, 1336.07, 1471.31, 1466.71, 1266.15
+   * - ``apb_penable``
+     - input
+     - met2
+     - 1054.55
    * - ``apb_pwrite``
      - input
      - met2
-     - 1085.83
+     - 1250.51
    * - ``apb_prdata[31:0]``
      - output
      - met2
-     - 1520.99, 1478.67, 1371.95, 1496.15, 1369.19, 1371.03, 1370.11, 1490.63, 1472.23, 1373.79, 1372.87, 1494.31, 1495.23, 1497.07, 1532.03, 1534.79, 1499.83, 1542.15, 1488.79, 1501.67, 1533.87, 1535.71, 1526.51, 1536.63, 1540.31, 1537.55, 1509.95, 1539.39, 1543.07, 1538.47, 1541.23, 1532.95
+     - 1473.15, 1463.03, 1472.23, 1467.63, 1439.11, 1435.43, 1459.35, 1441.87, 1407.83, 1406.91, 1409.67, 1413.35, 1506.27, 1503.51, 1442.79, 1501.67, 1411.51, 1504.43, 1422.55, 1412.43, 1428.99, 1474.99, 1474.07, 1486.03, 1470.39, 1462.11, 1450.15, 1451.99, 1454.75, 1455.67, 1475.91, 1457.51
    * - ``apb_pslverr``
      - output
      - met2
-     - 1502.59
-   * - ``apb_psel``
-     - input
-     - met2
-     - 1513.63
-   * - ``apb_pready``
-     - output
-     - met2
-     - 1514.55
+     - 1469.47
    * - ``presetn``
      - input
      - met2
-     - 1527.43
+     - 1476.83
+   * - ``apb_pready``
+     - output
+     - met2
+     - 1480.51
+   * - ``apb_psel``
+     - input
+     - met2
+     - 1481.43
    * - ``scan_mode``
      - input
      - met2
-     - 1529.27
+     - 1484.19
    * - ``pclk``
      - input
      - met2
-     - 1531.11
+     - 1489.71
 
 Supplies
 ~~~~~~~~
