@@ -750,6 +750,17 @@ then repairs hold in mode ``shift``, whose constraints time capture as well as
 shift. The second round, which repairs hold in mode ``func`` only, trims no more
 than the windows need: port registers of both clocks more than 0.3 ns from the
 mean of their clock, and SRAM pins more than 0.35 ns from their targets.
+It also moves a ``clk_ch`` port register that stays more than 0.3 ns late onto
+the clock leaf within 100 um that brings it nearest the mean, where that leaf
+meets the clock pin slew bar. An SRAM whose write inputs come within 0.1 ns of
+failing setup gets a clock buffer or delay cell ahead of its ``clk0`` pin
+buffer, up to 0.55 ns after the mean of its writers and with 0.15 ns of hold
+left at those inputs, and a pin buffer whose feed reads more than 0.35 ns of
+slew gets a ``clkbuf_16`` halfway along it. Before any of that, a gate on a
+path within 0.2 ns of failing setup that a repeater chain reaches over more
+than twice the direct distance plus 500 um is fed again from the chain's
+driver on the straight line, since repair leaves repeaters along a global
+route that went round the SRAM row.
 
 .. list-table::
    :header-rows: 1

@@ -342,4 +342,24 @@ come from ``signoff`` itself on that layout, as do those of the ECO and release 
      - 0
      - 50.48% of the core
      - ``pause.rst``
+   * - trial-1.1h
+     - b6fe269 on full-1.1g's first ECO round
+     - second ECO round again (detoured count paths fed straight, far port feed, ``lead_b0_k0`` write clock, slow SRAM feed), sign-off's timing group and the layout check
+     - +0.076 (sign-off)
+     - 0
+     - +0.071 (ff)
+     - 0
+     - 0
+     -
+     - ``detour.rst``
+   * - full-1.1h
+     - db74f94 (flow of b6fe269), clean clone
+     - to GDS and views, whole sign-off (OPEN on the SDC ``tool:`` row alone; layout check misses insertion and delay buffers)
+     - +0.076 (sign-off)
+     - 0
+     - +0.071 (ff)
+     - 0
+     - 0
+     - 455,412 um2 of cells
+     - ``detour.rst``
 

@@ -23,17 +23,21 @@ and two 1024x8 macros for the delay line.
 | 1.0 | 5f1bd28 | run release-1.0 at 3209009, views copied in | FAIL under `--release` on mutants; models replaced by 1.0.2's |
 
 A clone of this repository carries no tags, so releases are named by commit.
-Release 1.1 is not built yet (below). Every release holds the `DELAY` parity
+Release 1.1 is not released yet (below). Every release holds the `DELAY` parity
 fault that commit 92376ea mends at main.
 
 ## Release 1.1 in progress
 
 Release 1.1 builds the `clk_ch` and `pclk` trees to the clock plan in the
-specification's "Floorplan and clocking". It is not released: no run of its flow
-passes every check that release 1.0.2 passed yet, so no first full run has been
-committed and no clean release run has been made. Release 1.0.2 stays the block
-to use, and the committed views are still 1.0.2's, so `rebuilt` fails at main
-until release 1.1 is built.
+specification's "Floorplan and clocking". Its first full run, full-1.1h, built
+the block from a clean clone of commit db74f94 and gave SIGNOFF OPEN: 28 checks
+pass, and the SDC check's reading of the SRAM clock pins' uncertainty stays open
+as a `tool:` row. Its views and figures are committed (`views/`,
+`runs/signoff.csv`), which sign-off's `rebuilt` and `record` checks hold the
+next run to. `make
+check-metrics` still misses two bounds of the clock plan that the tree stage
+sets (below). No release run has been made at a final commit, so release 1.1
+is not released, and release 1.0.2 stays the block to use.
 
 The tree stage (commit 4b1f45f) sets the tree builder's options, holds back the
 28 gates whose branches would be far deeper than the rest and joins them where
@@ -47,15 +51,36 @@ trials and runs, and `doc/design_review.rst` the two reviews of the plan (rows 2
 to 43). `make check-metrics` bounds the plan's figures, and `make tree-report`
 measures both clock pins of every SRAM.
 
-| figure, final layout, sign-off's extraction | release 1.0.2 | full-1.1 (4b1f45f) | full-1.1c (2ada280) | full-1.1d (b2d9a1f) | full-1.1e (4c62237) | full-1.1f (24570de) | full-1.1g (347adf4) |
-|---|---|---|---|---|---|---|---|
-| `clk_ch` registers at ss, mode `func`: mean, range | 5.273 ns, 4.485 to 5.834 | 4.340 ns, 3.108 to 5.178 | 4.345 ns, 3.766 to 5.136 | 4.355 ns, 3.752 to 5.192 | 4.070 ns, 3.328 to 4.944 | 4.068 ns, 3.350 to 5.120 | 4.096 ns, 3.589 to 4.814 |
-| SRAM clock pins outside the plan's windows | 12 | 9 | 0 | 0 | 0 | 0 | 0 |
-| delay buffers, longest in series | 97, 9 | 35, 4 | 35, 4 | 35, 4 | 37, 4 | 37, 4 | 40, 5 |
-| clock power, workload at tt | 11.96 mW | 10.28 mW | 10.14 mW | 10.13 mW | not run (gate simulation failed) | see `runs/sram.rst` | not read |
-| `clk_ch` port registers from the mean, ss | 0.470 ns | 0.799 ns | 0.535 ns | 0.687 ns | 0.338 ns (pause registers off their gate) | 1.002 ns | 0.536 ns (`rec_bits`, `rec_valid`) |
-| setup at ss / hold at ff | +0.616 / +0.123 ns | -0.804 / -0.136 ns | +0.643 / +0.034 ns | +0.641 / +0.027 ns | +0.337 / +0.051 ns | +0.107 ns at an SRAM input | -0.341 / +0.071 ns |
-| sign-off, besides `rebuilt`, `record` and mutants | pass | slack, clocks, electrical fail | clocks, electrical fail | clocks, electrical fail | equivalence, gate simulation, power, IR, SDC fail | clocks fail (port-register skew 1.002 ns at ss, pause_sector clock slew 253 ps at tt); DRC and LVS not finished when this was written | slack and clocks fail (below); DRC, LVS, equivalence, gate simulation, IR, antennas and mutants pass |
+| figure, final layout, sign-off's extraction | release 1.0.2 | full-1.1 (4b1f45f) | full-1.1c (2ada280) | full-1.1d (b2d9a1f) | full-1.1e (4c62237) | full-1.1f (24570de) | full-1.1g (347adf4) | full-1.1h (b6fe269) |
+|---|---|---|---|---|---|---|---|---|
+| `clk_ch` registers at ss, mode `func`: mean, range | 5.273 ns, 4.485 to 5.834 | 4.340 ns, 3.108 to 5.178 | 4.345 ns, 3.766 to 5.136 | 4.355 ns, 3.752 to 5.192 | 4.070 ns, 3.328 to 4.944 | 4.068 ns, 3.350 to 5.120 | 4.096 ns, 3.589 to 4.814 | 4.096 ns, 3.581 to 4.814 |
+| SRAM clock pins outside the plan's windows | 12 | 9 | 0 | 0 | 0 | 0 | 0 | 0 |
+| delay buffers, longest in series | 97, 9 | 35, 4 | 35, 4 | 35, 4 | 37, 4 | 37, 4 | 40, 5 | 40, 5 |
+| clock power, workload at tt | 11.96 mW | 10.28 mW | 10.14 mW | 10.13 mW | not run (gate simulation failed) | see `runs/sram.rst` | not read | not read |
+| `clk_ch` port registers from the mean, ss | 0.470 ns | 0.799 ns | 0.535 ns | 0.687 ns | 0.338 ns (pause registers off their gate) | 1.002 ns | 0.536 ns (`rec_bits`, `rec_valid`) | 0.230 ns |
+| setup at ss / hold at ff | +0.616 / +0.123 ns | -0.804 / -0.136 ns | +0.643 / +0.034 ns | +0.641 / +0.027 ns | +0.337 / +0.051 ns | +0.107 ns at an SRAM input | -0.341 / +0.071 ns | +0.076 / +0.071 ns |
+| sign-off, besides `rebuilt`, `record` and mutants | pass | slack, clocks, electrical fail | clocks, electrical fail | clocks, electrical fail | equivalence, gate simulation, power, IR, SDC fail | clocks fail (port-register skew 1.002 ns at ss, pause_sector clock slew 253 ps at tt); DRC and LVS not finished when this was written | slack and clocks fail (below); DRC, LVS, equivalence, gate simulation, IR, antennas and mutants pass | every check passes, the SDC item open as a `tool:` row; `rebuilt` and `record` pass, mutants pass |
+
+Run full-1.1h (`runs/detour.rst`) is main's flow from a clean clone. Up to the
+first ECO round it gave full-1.1g's databases cell for cell (compared at
+every stage through the tree stage and after the first round), since the
+channel blockages that main makes soft from the start, and that full-1.1g held
+hard through global placement, leave the global placer's result unchanged. The
+second ECO round then mends full-1.1g's two failures. Three capture registers of
+the lead table reached their first gate, 0.43 mm away, over 3.6 mm of repeaters
+left along a global route round the SRAM row, so those gates are fed again on
+the straight line. The delay line's `rec_bits` and `rec_valid` registers move
+from a split leaf behind a 0.95 mm port feed to a clock leaf 20 um away.
+`lead_b0_k0` takes its write clock 0.24 ns later behind a `clkbuf_2`, 0.51 ns
+after the registers that write it and inside the plan's window of 0.6 ns, and a slow SRAM clock feed gets a repeater. Setup at ss is
++0.076 ns, the `clk_ch` port registers lie within 0.230 ns of the mean, and the
+SRAM clock pins see at most 74 ps. Its die is 2,683.18 x 1,797.92 um
+(4,824,143 um2) and its power at tt 145.42 mW. `make check-views` failed inside
+its `make signoff` against release 1.0.2's pin tables, and passes 31 checks on
+its views once the tables are renewed from its final database. `make check-metrics` fails on the insertion target (4.096
+ns against 4.0) and the delay-buffer chain (5 against 4), both set at the tree
+stage, where the trial-1.1g2 of the same tree flow on full-1.1f's placement had
+met them.
 
 Run full-1.1g (`runs/pause.rst`) builds the mended RTL of commit 92376ea. Its
 flow holds back the pause gate, whose port registers sat 1.0 ns late in
@@ -250,8 +275,8 @@ Closed:
   (`doc/design_review.rst`).
 - The full RTL, the Python reference model, and the self-checking testbench
   with twelve runs, all passing on the RTL and on both netlists (`signoff`
-  bench and gatesim), and a thirteenth run, `delay_parity`, that `make bench`
-  and CI run on the RTL.
+  bench and gatesim), and a thirteenth run, `delay_parity`, that `make bench`,
+  CI and sign-off's coverage and mutant checks run on the RTL.
 - A `DELAY` write that changes the value between odd and even in the cycle
   before a boundary is due: the boundary presented in pair cycle *w* took its
   position in the pair from the new value, so it landed one bit off, or at kept
@@ -268,38 +293,47 @@ Closed:
   pass sign-off yet (above).
 - The hand-off views (`make views`): abstract, timing models at ss and ff
   from sign-off's extraction, netlists, SPEF, SDC. The abstract and the
-  models are committed in `views/`, name commit 8077f6a (the last commit of
-  the design and its flow at release 1.0.2), and equal the ones that the
-  release run release-1.0.2 built. At main they are not rebuilt, since the
-  flow has changed since. Releases 1.0 and 1.0.1 hold models with the
-  budgets' `buf_2` inside their input arcs.
-  `make check-views` holds the models to flat timing and the abstract to the
-  pin tables.
-- The integration notes (`doc/integration.rst`), with pin tables, clock,
-  port-slack, scan and IR figures of release-1.0.2.
+  models are committed in `views/`, name commit b6fe269 (the last commit of
+  the design and its flow), and equal the ones that run full-1.1h built
+  (`signoff` rebuilt). Release 1.0.2 holds those of commit 8077f6a, and
+  releases 1.0 and 1.0.1 hold models with the budgets' `buf_2` inside their
+  input arcs. `make check-views` holds the models to flat timing and the
+  abstract to the pin tables (31 checks pass on full-1.1h's views).
+- The integration notes (`doc/integration.rst`), with the pin tables of
+  run full-1.1h, and clock, port-slack, scan and IR figures of release-1.0.2.
 - Release 1.0.2 from one clean run at its commit (above); it is not signed
   off while the mutant check is open.
 - The project's own checks: the scan shift simulation through all eight
   chains, the four-state reset simulation, the layout metrics and the views
   check, each seen to fail on its bad input.
 
-Open (`signoff/pending` holds the port-register skew, the setup at the SRAM write inputs, the views, the record, the layout check's misses and sign-off's reading of the SRAM clock pins' uncertainty (a `tool:` row) for main's flow while release 1.1 is not built; the rest are weaknesses):
+Open (`signoff/pending` holds the layout check's two misses of the clock plan and sign-off's reading of the SRAM clock pins' uncertainty, a `tool:` row in the whole and the early run; the rest are weaknesses):
 - Mutants at release 1.0.2: 25 of 30 caught over all modules (bar 26), 18 of
   20 in control logic (bar 14). At main, `signoff` 1.6d sets mutants 2 and 13
   aside by its rule and draws others, and the bench catches 26 of 30 and 18 of
-  20 (run function-1.1g), so the check passes there. The four survivors change
-  no output that any input reaches, by reasoning from the RTL and an
-  instrumented simulation, not by a proof: three drop a reset from registers
-  that reload from reset-held inputs before the reset ends, and one needs
-  events that the run filter and the boundary spacing keep from the margin
-  unit (`runs/mutants.rst`).
+  20 (runs function-1.1g and function-1.1h), so the check passes there with no
+  mutant to spare. The four survivors change no output that any input
+  reaches, by reasoning from the RTL and instrumented simulations, not by a
+  proof: three drop a reset from registers that reload from reset-held inputs
+  before the reset ends, and one needs events that the run filter and the
+  boundary spacing keep from the margin unit (`runs/mutants.rst`).
+- Setting mutant 2 aside rests on a proof that `signoff` runs under a fixed
+  limit of 18 s of CPU time, and it takes 14 to 16 s here. On a busy machine it
+  runs out, mutant 2 counts as a survivor and the check fails at 25 of 30, as
+  in a CI run of f6edd93. `patience` does not raise that limit. CI runs the
+  function group with four jobs to keep the load down, which makes the failure
+  rarer but cannot rule it out.
 - A blank acquisition window locks without evidence (review row 25).
-- The run `delay_parity` is not one of sign-off's bench runs, since the twelve
-  locked runs are the most that the bench takes. It therefore runs on the RTL
-  only, in `make bench` and CI, and has no gate simulation, coverage or mutant
-  runs. Its pass test is the last lines of the log, not sign-off's stricter
-  reading. The model leaves the window of the 34 pair cycles after a `DELAY`
-  change unmodelled, so no case reads it.
+- Coverage leaves four branches unreached (99.62% of lines, 98.92% of
+  branches). One is reachable and has no case: a `DELAY` write or a drop of
+  `CTRL.ENABLE` while the aligner searches for its minimum. The others need a
+  saturated mismatch counter or score, or scan mode.
+- The run `delay_parity` is not one of the design's bench runs, since the
+  twelve locked runs are the most that the bench takes. It runs as an extra
+  bench of sign-off (`[[extra_bench]]`), so coverage and the mutant check take
+  it, but it has no gate simulation and does not count at a release. The model
+  leaves the window of the 34 pair cycles after a `DELAY` change unmodelled, so
+  no case reads it.
 - The rule that picks the unchanged nets to route again in an ECO round
   follows the detailed router's window size and offsets, as read from the
   upstream router source and the geometry of the pins that stopped it. If a
@@ -313,13 +347,16 @@ Open (`signoff/pending` holds the port-register skew, the setup at the SRAM writ
   on the SRAM clock pins as `pclk`'s and holds it to `pclk`'s 0.75 ns. `clk_ch`
   alone clocks those pins (`make sram-report` checks it at every corner and
   mode), so the item is open as a `tool:` row in the whole and the early run.
-  `signoff` 1.6d reads it the same way (run full-1.1g).
-- Release 1.1 (above) is not built, and the `DELAY` parity mend is in no
-  release. Main's latest layout, full-1.1g, fails sign-off on the port skew of
-  the delay line's `rec_bits` and `rec_valid` registers (0.536 ns at ss against
-  0.5) and on setup into the SRAM write inputs (-0.341 ns at ss), and `make
-  check-metrics` on the insertion target, the delay buffers, the port registers
-  and the SRAM clock pin slew (above, `runs/pause.rst`).
+  `signoff` 1.6d reads it the same way (runs full-1.1g and full-1.1h).
+- Release 1.1 (above) is not released, and the `DELAY` parity mend is in no
+  release. Main's latest layout, full-1.1h, gives SIGNOFF OPEN on the `tool:`
+  row alone, and `make check-metrics` fails on the insertion target (4.096 ns
+  at ss against 4.0) and the delay buffers (5 in series against 4), which the
+  tree stage sets. A release run at a final commit is still to be made.
+- The second ECO round's delay ahead of an SRAM's `clk0` is sized on the
+  first round's extraction with the round's own new wires unextracted, and
+  the round reroutes afterwards, so its effect is known only from the final
+  extraction (0.24 ns where the round read 0.19 ns in full-1.1h).
 
 ## Use
 
