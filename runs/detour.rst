@@ -152,4 +152,5 @@ failed on 171 of 196 checks, all on the abstract against the pin tables of
 and other pin places). With the tables renewed from the run's final database
 (a8fa3d8), ``make check-views`` in the same clone passed 31 checks and failed
 each of its three bad inputs as intended. The scan shift simulation, the reset
-simulation and ``make sram-report`` passed.
+simulation and ``make sram-report`` passed. ``runs/full-1.1h_final.png`` is its
+final layout (``make picture-final``).
