@@ -182,25 +182,38 @@ still stands. The extra run ``delay_parity`` is not one of the bench runs that
 the check uses.
 
 
-function-1.1h: mutant 2's proof runs out on a busy machine
-------------------------------------------------------------
+function-1.1h: mutant 2's proof runs out in some runs
+----------------------------------------------------
 
 A CI run of commit f6edd93 failed the mutant check with 25 of 30 over all
 modules: mutant 2 was not set aside but stayed a survivor. The rule that sets
 it aside rests on a proof (``yosys-abc`` with ``pdr``) that ``signoff`` runs
 under a fixed limit of 18 s of CPU time. On this machine the proof ended in
 14.3 s (``-j 8``, nothing else running) and in 14.9 s (``-j 4``), and in three
-other runs, with a layout run beside them, it stopped at the limit::
+other runs it stopped at the limit::
 
    9 : 0 163 62 91 139 276 378 335 444 1084     192   804     16.00 sec
 
 The project's ``patience`` multiplies the command's time-outs but not this
 limit: at ``patience`` = 8 the proof ran under ``prlimit --cpu=18`` as before,
-so that change was taken back. CI now runs the function group with four jobs
-in place of eight, which lowers the load but does not remove the dependence.
-Mutant 2 stays unreachable by the reasoning above, so a survivor there is the
-command's limit, not a gap in the bench, and the check stands at the bar with
-no mutant to spare.
+so that change was taken back. Load is not the cause either. A CI run on an
+idle machine at ``-j 4`` ran out as well, while a run at ``-j 8`` proved it.
+The logs show the proof taking one of two paths on the same RTL and
+configuration, told apart by their first ``pdr`` frame, and only the first
+ends within the limit::
+
+   4 : 0 9 13 22 33        13    74      0.18 sec     (proved at 14.3 to 15.2 s)
+   4 : 0 155 39 32 37      18   248      0.26 sec     (16.4 s at the limit)
+
+Of twelve runs of the check, here and in CI, five set mutant 2 aside and
+seven did not. The item is therefore
+open as a ``tool:`` row (``wqm:mutants:all``), under which a run that sets
+mutant 2 aside passes with a note and one that does not reads open. The
+histogram unit bench stands in for it: ``tests/run_histogram_tb.sh`` runs the
+bench again on a copy of ``wqm_histogram.sv`` with table 0's forwarding compare
+stuck true and requires it to fail, which it does with 2,090 errors. Mutant 2
+stays unreachable from the ports by the reasoning above, so the top-level
+bench has no better test for it.
 
 The survivors 20, 21, 26 and 27 were examined again with a probe bench of the
 same top outside the repository, over all thirteen runs. Boundaries reached

@@ -317,12 +317,14 @@ Open (`signoff/pending` holds the layout check's two misses of the clock plan an
   proof: three drop a reset from registers that reload from reset-held inputs
   before the reset ends, and one needs events that the run filter and the
   boundary spacing keep from the margin unit (`runs/mutants.rst`).
-- Setting mutant 2 aside rests on a proof that `signoff` runs under a fixed
-  limit of 18 s of CPU time, and it takes 14 to 16 s here. On a busy machine it
-  runs out, mutant 2 counts as a survivor and the check fails at 25 of 30, as
-  in a CI run of f6edd93. `patience` does not raise that limit. CI runs the
-  function group with four jobs to keep the load down, which makes the failure
-  rarer but cannot rule it out.
+- Whether `signoff` sets mutant 2 aside changes from run to run on the same
+  RTL and configuration: the proof behind its rule takes one of two paths, and
+  only one ends within the command's fixed 18 s of CPU time, so the check reads
+  26 or 25 of 30 (seven of twelve runs here and in CI read 25).
+  `patience` does not raise that limit. The item is open as a `tool:` row,
+  and the histogram unit bench stands in: with table 0's forwarding compare
+  stuck true it fails with 2,090 errors, which `tests/run_histogram_tb.sh`
+  requires in every run.
 - A blank acquisition window locks without evidence (review row 25).
 - Coverage leaves four branches unreached (99.62% of lines, 98.92% of
   branches). One is reachable and has no case: a `DELAY` write or a drop of
