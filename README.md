@@ -307,7 +307,7 @@ Closed:
   chains, the four-state reset simulation, the layout metrics and the views
   check, each seen to fail on its bad input.
 
-Open (`signoff/pending` holds the layout check's two misses of the clock plan and sign-off's reading of the SRAM clock pins' uncertainty, a `tool:` row in the whole and the early run; the rest are weaknesses):
+Open (`signoff/pending` holds the layout check's two misses of the clock plan and two `tool:` items: sign-off's reading of the SRAM clock pins' uncertainty, in the whole and the early run, and its set-aside of mutant 2; the rest are weaknesses):
 - Mutants at release 1.0.2: 25 of 30 caught over all modules (bar 26), 18 of
   20 in control logic (bar 14). At main, `signoff` 1.6d sets mutants 2 and 13
   aside by its rule and draws others, and the bench catches 26 of 30 and 18 of
