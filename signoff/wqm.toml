@@ -20,6 +20,11 @@ top = "wqm_tb"
 files = ["tb/wqm_tb.sv"]
 plusargs = ["+test=delay_parity"]
 
+[[extra_bench]]
+top = "wqm_tb"
+files = ["tb/wqm_tb.sv"]
+plusargs = ["+test=reg_bits"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wqm_func.sdc"]

@@ -1147,6 +1147,38 @@ def case_regs():
     return plan
 
 
+def case_reg_bits():
+    """Every bit of every configuration register written 1 and 0 and read back, before any session.
+
+    Each round writes all registers, then reads them all, so a write that lands in another register
+    shows too. Round 1 writes all ones; rounds 2 and 3 write 0xAAAAAAAA and 0x55555555 to alternate
+    registers and swap them. DELAY takes 0x2AAA and 0x1555 in rounds 2 and 3, the two values in its
+    range that hold each bit both ways, and its largest value 16,256 in round 1.
+    """
+    plan = Plan("reg_bits", 400, delay=300, offset=2, phase=0, seed=24)
+    plan.start = 10000
+    plan.cfg = []
+    t = -plan.start + FIRST_ACCESS
+    addrs = sorted(CONFIG_MASK)
+    patterns = (0xAAAAAAAA, 0x55555555)
+    delays = (0x2AAA, 0x1555)
+    for rnd in range(3):
+        for k, addr in enumerate(addrs):
+            if rnd == 0:
+                data = 16256 if addr == ADDR["DELAY"] else ALL_ONES
+            elif addr == ADDR["DELAY"]:
+                data = delays[rnd - 1]
+            else:
+                data = patterns[(k + rnd) % 2]
+            plan.write(t, addr, data, what=("bits", rnd))
+        for addr in addrs:
+            plan.read(t, addr, what=hex(addr))
+    order, done_late = windows(plan)
+    if done_late > -100:
+        raise AssertionError(f"reg_bits: the accesses end at {done_late}")
+    return plan
+
+
 def weight_shift_verdicts(plan, cmd, shift):
     """Paused sectors with the write of cmd seen shift cycles later than planned."""
     order, _ = windows(plan)
@@ -1226,7 +1258,7 @@ def case_scores():
 
 
 CASES = [case_workload, case_hits_hold, case_reset_ch, case_reset_p, case_delay_max, case_delay_min,
-         case_rules, case_blank, case_odd, case_flush, case_regs, case_scores, case_delay_parity]
+         case_rules, case_blank, case_odd, case_flush, case_regs, case_scores, case_delay_parity, case_reg_bits]
 
 
 def main():
