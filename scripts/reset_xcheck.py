@@ -1,4 +1,9 @@
-"""Four-state reset simulation of the RTL in Icarus Verilog: no output may be unknown once the resets assert."""
+"""Four-state reset simulation of the RTL in Icarus Verilog: no output may be unknown once the resets assert.
+
+After both resets are released, the bench enables the block in its reset configuration, drives one
+recorded session through the acquisition and reads the registers that it set, so a flip-flop that
+the data path reads without a reset shows as an unknown read value.
+"""
 
 import argparse
 import json
@@ -10,6 +15,10 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 OUTPUTS = ["pause_req", "pause_sector", "apb_pready", "apb_pslverr", "apb_prdata", "scan_out"]
+# the accesses of tests/scan/reset_xcheck_tb.sv: CTRL written; STATUS, ERROR, ACQ_MIN, MISMATCHES,
+# COMPLETED_SECTOR, COMPLETIONS, UNEVALUATED, ID and two words of each table read
+WRITES = 1
+READS = 12
 
 # the reset of pause_sector taken out of a copy of the decision unit
 BREAK_FILE = "rtl/wqm_decision.sv"
@@ -84,14 +93,16 @@ def main():
 
     text = log.read_text()
     reads = re.findall(r"^XCHECK apb read .*$", text, re.M)
+    writes = re.findall(r"^XCHECK apb write .*$", text, re.M)
     samples = re.search(r"^XCHECK samples (\d+)$", text, re.M)
     found = {match.group(1): (int(match.group(2)), float(match.group(3)))
              for match in re.finditer(r"^XCHECK output (\w+) unknown (\d+) first (\S+)$", text, re.M)}
-    if "XCHECK DONE" not in text or not samples or sorted(found) != sorted(OUTPUTS) or len(reads) != 3:
+    if "XCHECK DONE" not in text or not samples or sorted(found) != sorted(OUTPUTS) or \
+            len(reads) != READS or len(writes) != WRITES:
         print(f"FAIL reset simulation could not run: incomplete report in {log}")
         return 2
 
-    for line in reads:
+    for line in writes + reads:
         print(line[len("XCHECK "):])
     failed = 0
     for name in OUTPUTS:
@@ -100,10 +111,10 @@ def main():
         detail = f"unknown in {count} of {samples.group(1)} samples, first at {first:.1f} ns" if count else \
             f"known in all {samples.group(1)} samples"
         print(f"{'FAIL' if count else 'PASS'} {name}: {detail}")
-    hung = [line for line in reads if "no apb_pready" in line]
+    hung = [line for line in writes + reads if "no apb_pready" in line]
     if hung:
         failed += 1
-        print(f"FAIL apb reads: {len(hung)} of {len(reads)} did not complete")
+        print(f"FAIL apb accesses: {len(hung)} of {len(writes) + len(reads)} did not complete")
     print(f"{'PASS' if not failed else 'FAIL'} reset simulation: {len(OUTPUTS) - failed} of {len(OUTPUTS)} outputs "
           f"known from 1 ns after both resets assert")
     return 1 if failed else 0

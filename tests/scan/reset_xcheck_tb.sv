@@ -101,13 +101,70 @@ module reset_xcheck_tb;
   always @(negedge pclk)
     sample();
 
+  // recorded bits in runs of 2 to 8, two bits a cycle while a session is driven
+  logic        session;
+  logic        level;
+  integer      left;
+  logic [63:0] written;
+
+  function automatic logic next_bit();
+    if (left == 0) begin
+      level = ~level;
+      left = 2 + $urandom % 7;
+    end
+    left = left - 1;
+    return level;
+  endfunction
+
+  // The read-back: the recorded bits 20 bit times later through the (1, 2, 2, 1) target at the
+  // detector's levels 16 y - 48, which the reset configuration (ADC offset 128, gain 64, centre
+  // tap 64) passes unchanged, with up to 4 of noise. Sample 1 is unused at phase 0 and random.
+  function automatic logic [7:0] read_back(input logic [63:0] bits);
+    integer y;
+    y = bits[20] + 2 * bits[21] + 2 * bits[22] + bits[23];
+    return 8'(80 + 16 * y + $urandom % 9 - 4);
+  endfunction
+
   // ADC samples change every cycle once the channel reset is released
   always @(posedge clk_ch) begin
     if (rst_ch_n) begin
-      adc_sample0 <= #1 $urandom;
+      logic first;
+      logic second;
+      first = session ? next_bit() : 1'b0;
+      second = session ? next_bit() : 1'b0;
+      written = {written[61:0], first, second};
+      if (session)
+        rec_bits <= #1 {first, second};
+      adc_sample0 <= #1 read_back(written);
       adc_sample1 <= #1 $urandom;
     end
   end
+
+  task automatic apb_write(input logic [12:0] address, input logic [31:0] value);
+    integer waited;
+    @(posedge pclk);
+    #1;
+    apb_psel = 1'b1;
+    apb_pwrite = 1'b1;
+    apb_paddr = address;
+    apb_pwdata = value;
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    waited = 0;
+    while (apb_pready !== 1'b1 && waited < 200) begin
+      @(posedge pclk);
+      waited = waited + 1;
+    end
+    if (apb_pready !== 1'b1)
+      $display("XCHECK apb write of 0x%03h has no apb_pready after %0d pclk cycles", address, waited);
+    else
+      $display("XCHECK apb write of 0x%03h: pslverr %b", address, apb_pslverr);
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
 
   task automatic apb_read(input logic [12:0] address);
     integer waited;
@@ -142,6 +199,10 @@ module reset_xcheck_tb;
     names[5] = "scan_out";
     checking = 1'b0;
     samples = 0;
+    session = 1'b0;
+    level = 1'b0;
+    left = 0;
+    written = '0;
     for (int k = 0; k < OUTPUTS; k++)
       unknown[k] = 0;
 
@@ -174,11 +235,51 @@ module reset_xcheck_tb;
     #(3 * CLK_CH_PERIOD + 2.3);
     rst_ch_n = 1'b1;
 
-    // idle, then a register and a table read through the bridge
+    // idle, then the block enabled in its reset configuration (DELAY 64) and one session of two
+    // sectors of 2,100 cycles: the acquisition window of 1,024 bits starts 48 cycles after the
+    // first sync, the first sector is left unevaluated as the first of its session, and the
+    // second is evaluated and completed, so that the front end, detector, aligner, margin unit,
+    // histogram tables and decision unit all run
     #(40 * PCLK_PERIOD);
+    apb_write(13'h004, 32'h5);
+    #(20 * PCLK_PERIOD);
+    @(posedge clk_ch);
+    #1;
+    rec_valid = 1'b1;
+    rec_sync = 1'b1;
+    rec_sector = 32'h0000_1234;
+    session = 1'b1;
+    @(posedge clk_ch);
+    #1;
+    rec_sync = 1'b0;
+    repeat (2099) @(posedge clk_ch);
+    #1;
+    rec_sync = 1'b1;
+    rec_sector = 32'h0000_1235;
+    @(posedge clk_ch);
+    #1;
+    rec_sync = 1'b0;
+    repeat (2100) @(posedge clk_ch);
+    #1;
+    session = 1'b0;
+    rec_valid = 1'b0;
+    rec_bits = 2'b00;
+    repeat (400) @(posedge clk_ch);
+
+    // the registers that the session set, ID, the first word of each table and a counter of each
+    // table that the second sector's edges count in this run (0x1038 and 0x1818 read 8 and 3)
+    apb_read(13'h008);
+    apb_read(13'h00c);
+    apb_read(13'h018);
+    apb_read(13'h01c);
+    apb_read(13'h030);
+    apb_read(13'h034);
+    apb_read(13'h03c);
     apb_read(13'h000);
     apb_read(13'h1000);
+    apb_read(13'h1038);
     apb_read(13'h1800);
+    apb_read(13'h1818);
     #(20 * PCLK_PERIOD);
 
     $display("XCHECK samples %0d", samples);
