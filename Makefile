@@ -325,7 +325,7 @@ histogram-bench:
 	bash $(ROOT)/tests/run_histogram_tb.sh
 
 function:
-	signoff run $(ROOT)/signoff/wqm.toml --only lock,design,bench,coverage,mutants --out $(ROOT)/build/signoff/function
+	signoff run $(ROOT)/signoff/wqm.toml --only lock,design,bench,coverage,mutants,faults --out $(ROOT)/build/signoff/function
 
 ci:
 	bash $(ROOT)/scripts/ci.sh

@@ -39,10 +39,11 @@ step model python3 -m pytest -q tests/test_model.py
 step histogram_bench bash tests/run_histogram_tb.sh
 step reset_xcheck make reset-xcheck
 step withdrawn_bad_input expect_failure python3 scripts/check_withdrawn.py tests/cases/withdrawn_bad.v
-# Four jobs, not eight: the mutant check sets aside one histogram mutant by a proof that takes
-# 14 to 16 s of CPU time against the command's fixed 18 s, and on a busier machine it ran out.
-step function signoff_only build/signoff/ci-function --only lock,design,bench,coverage,mutants -j 4
-step delay_parity_bench make bench BENCH_RUNS=delay_parity
+# Four jobs. Whether the mutant check sets histogram mutant 2 aside does not follow the load: its
+# proof takes one of two paths from run to run, and only one ends within the command's fixed 18 s
+# of CPU time, so signoff/pending holds the check as a tool row (runs/mutants.rst).
+step function signoff_only build/signoff/ci-function --only lock,design,bench,coverage,mutants,faults -j 4
+step extra_bench_runs make bench BENCH_RUNS="delay_parity reg_bits"
 step flow_place make place
 step withdrawn_netlist python3 scripts/check_withdrawn.py build/flow/results/sky130hd/wqm/base/1_2_yosys.v
 step early signoff_only build/signoff/ci-early --early build/flow/results/sky130hd/wqm/base/3_place.odb

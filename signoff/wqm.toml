@@ -105,6 +105,19 @@ modes = ["shift"]
 from = ["rst_ch_n", "presetn"]
 reason = "With scan_mode high the reset synchronizers are bypassed and each reset port clears its flip-flops directly. Both resets stay asserted while scan_mode changes (Eastport-WQM interface, input rules), and the tester drives them on the clk_ch grid like every other input."
 
+# faults that the register and reset tests must find, each planted in a copy of the project
+[[fault]]
+name = "gain_read_bit7"
+patch = "tests/faults/gain_read_bit7.patch"
+command = "make bench BENCH_RUNS=reg_bits"
+says = "FAIL reg_bits"
+
+[[fault]]
+name = "path4_no_reset"
+patch = "tests/faults/path4_no_reset.patch"
+command = "python3 scripts/reset_xcheck.py --work build/checks/fault_reset_xcheck"
+says = "FAIL apb_prdata:"
+
 # hand-off views committed from make views
 [[rebuilt]]
 committed = "views/wqm.lef"
