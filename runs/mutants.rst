@@ -232,3 +232,52 @@ check take it: line coverage rises from 99.23 to 99.62% and branch coverage
 from 98.65 to 98.92% (run function-1.1h, ``-j 4``), and the mutant figures
 are unchanged, 26 of 30 and 18 of 20 with mutants 2 and 13 set aside. An extra
 bench has no gate simulation and does not count at a release.
+
+function-1.1i: two faults that passed CI, and their tests
+---------------------------------------------------------
+
+Two one-line faults passed every CI test at commit 22741c5: ``GAIN`` read
+back without bit 7 (``read_value[6:0] = cfg_gain`` in ``wqm_apb.sv``), and
+the detector's ``path4_q`` left out of the reset branch in ``wqm_viterbi.sv``.
+Each was applied to a scratch copy of the RTL outside the repository and the
+testbench built with Verilator on it. The state 4 fault passed all fourteen
+runs (the twelve bench runs, ``delay_parity`` and the new ``reg_bits``),
+``reset_ch`` and its reset in mid-run among them. The ``GAIN`` fault passed
+the thirteen earlier runs and failed ``reg_bits``::
+
+   ERROR cycle -8917: read 0024: 0000007f, expected 000000ff (mask ffffffff)
+   ERROR cycle -5029: read 0024: 0000002a, expected 000000aa (mask ffffffff)
+
+``reg_bits`` (``case_reg_bits`` in ``tests/gen_cases.py``) writes every
+configuration register in three rounds and reads all of them back after
+each, so that every bit is read as 1 and as 0 and a write that lands in
+another register shows. The other cases regenerate byte for byte with it.
+
+The four-state reset simulation had never enabled the block, so a data-path
+register without a reset stayed unknown inside it. Its bench now enables the
+block after the resets, drives a session of two sectors whose read-back
+follows the recorded bits, which locks at offset 14 and completes its second
+sector, and reads the registers and table words that the session sets. On the
+RTL every output stays known; with the state 4 fault ``ACQ_MIN`` and
+``MISMATCHES`` read ``00000Xxx`` and ``0000xxxx``::
+
+   FAIL apb_prdata: unknown in 6 of 7537 samples, first at 60075.0 ns
+
+The same simulation was run on scratch copies without the resets of
+survivors 20 and 21 (``add2_q``, ``read_en``) and with every field of
+``event_q`` but ``class_code`` reset (survivor 26). All three passed with
+every output known, as the reasoning in "Survivors that stand" expects. With
+the whole of ``event_q`` unreset, ``pause_req``, ``pause_sector`` and
+``apb_prdata`` went unknown, which is not one of the drawn mutants.
+
+Both faults are now ``[[fault]]`` entries of ``signoff/wqm.toml`` with their
+patches in ``tests/faults/``, so sign-off's ``faults`` check applies each to a
+copy of the project and requires its test to pass there without the fault
+and fail with it. Run function-1.1i is ``signoff run signoff/wqm.toml --only
+lock,design,bench,coverage,mutants,faults -j 4`` on the content of commit
+604433a, before it was committed. ``faults`` passed 2 of 2 in 22 s. Coverage is
+unchanged at 99.616% of lines and 98.922% of branches, since ``reg_bits``
+reaches no line or branch that the other runs leave. The mutant check read
+25 of 30 and 18 of 20 and stayed open on its ``tool:`` row, since this run did
+not set mutant 2 aside; its survivors were 2, 20, 21, 26 and 27, and 98 in
+control logic.

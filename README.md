@@ -275,8 +275,21 @@ Closed:
   (`doc/design_review.rst`).
 - The full RTL, the Python reference model, and the self-checking testbench
   with twelve runs, all passing on the RTL and on both netlists (`signoff`
-  bench and gatesim), and a thirteenth run, `delay_parity`, that `make bench`,
-  CI and sign-off's coverage and mutant checks run on the RTL.
+  bench and gatesim), and two more runs, `delay_parity` and `reg_bits`, that
+  `make bench`, CI and sign-off's coverage and mutant checks run on the RTL.
+- The run `reg_bits` writes every bit of every configuration register both
+  ways and reads them all back after each round of writes, so a read-back
+  that drops a bit, or a write that lands in another register, fails it. It
+  fails with `GAIN` read back without bit 7 (two errors), which the earlier
+  runs missed, since none wrote that bit and read it back
+  (`runs/mutants.rst`, function-1.1i).
+- Two planted faults that sign-off's `faults` check applies to a copy of the
+  project (`[[fault]]` in `signoff/wqm.toml`, patches in `tests/faults/`), each
+  of which must fail its test there while the test passes on the clean copy:
+  `GAIN` read back without bit 7 (`make bench BENCH_RUNS=reg_bits`), and the
+  detector's state 4 path metric left out of the reset (the four-state reset
+  simulation, which then reads `ACQ_MIN` and `MISMATCHES` as unknown). Run
+  function-1.1i passed both (`runs/mutants.rst`).
 - A `DELAY` write that changes the value between odd and even in the cycle
   before a boundary is due: the boundary presented in pair cycle *w* took its
   position in the pair from the new value, so it landed one bit off, or at kept
@@ -293,9 +306,13 @@ Closed:
   pass sign-off yet (above).
 - The hand-off views (`make views`): abstract, timing models at ss and ff
   from sign-off's extraction, netlists, SPEF, SDC. The abstract and the
-  models are committed in `views/`, name commit b6fe269 (the last commit of
-  the design and its flow), and equal the ones that run full-1.1h built
-  (`signoff` rebuilt). Release 1.0.2 holds those of commit 8077f6a, and
+  models are committed in `views/`, name commit b6fe269, and equal the ones
+  that run full-1.1h built there (`signoff` rebuilt). Commits c41c1ff to
+  604433a changed `Makefile` and `scripts/` for tests only, no design or flow
+  step, but the views' first line names the last commit that changed any of
+  `rtl`, `constraints`, `flow`, `scripts`, `design.json` or `Makefile`, so views
+  rebuilt at main would differ from the committed ones in that line until the
+  next full run commits its own. Release 1.0.2 holds those of commit 8077f6a, and
   releases 1.0 and 1.0.1 hold models with the budgets' `buf_2` inside their
   input arcs. `make check-views` holds the models to flat timing and the
   abstract to the pin tables (31 checks pass on full-1.1h's views).
@@ -305,7 +322,14 @@ Closed:
   off while the mutant check is open.
 - The project's own checks: the scan shift simulation through all eight
   chains, the four-state reset simulation, the layout metrics and the views
-  check, each seen to fail on its bad input.
+  check, each seen to fail on its bad input. The four-state reset simulation
+  (`make reset-xcheck`) releases both resets, enables the block in its reset
+  configuration and drives one session of two sectors through acquisition,
+  margin measurement, the histogram tables and the decision unit, then reads
+  the status registers and four table words; every output must be known
+  throughout. A register that the data path reads without a reset therefore
+  shows as an unknown read value, as the detector's state 4 path metric did
+  when its reset was taken out.
 
 Open (`signoff/pending` holds the layout check's two misses of the clock plan and two `tool:` items: sign-off's reading of the SRAM clock pins' uncertainty, in the whole and the early run, and its set-aside of mutant 2; the rest are weaknesses):
 - Mutants at release 1.0.2: 25 of 30 caught over all modules (bar 26), 18 of
@@ -326,14 +350,20 @@ Open (`signoff/pending` holds the layout check's two misses of the clock plan an
   stuck true it fails with 2,090 errors, which `tests/run_histogram_tb.sh`
   requires in every run.
 - A blank acquisition window locks without evidence (review row 25).
+- With the detector's state 4 path metric left out of the reset, all
+  fourteen bench runs still pass (run here on a copy of the RTL with that
+  fault), `reset_ch` and its reset in mid-run among them: the metric that
+  the reset leaves behind changes no output that those runs read. Only the
+  four-state reset simulation finds it, from the unknown value at power-up.
 - Coverage leaves four branches unreached (99.62% of lines, 98.92% of
   branches). One is reachable and has no case: a `DELAY` write or a drop of
   `CTRL.ENABLE` while the aligner searches for its minimum. The others need a
   saturated mismatch counter or score, or scan mode.
-- The run `delay_parity` is not one of the design's bench runs, since the
-  twelve locked runs are the most that the bench takes. It runs as an extra
-  bench of sign-off (`[[extra_bench]]`), so coverage and the mutant check take
-  it, but it has no gate simulation and does not count at a release. The model
+- The runs `delay_parity` and `reg_bits` are not among the design's bench
+  runs, since the twelve locked runs are the most that the bench takes. They
+  run as extra benches of sign-off (`[[extra_bench]]`), so coverage and the
+  mutant check take them, but they have no gate simulation and do not count
+  at a release. The model
   leaves the window of the 34 pair cycles after a `DELAY` change unmodelled, so
   no case reads it.
 - The rule that picks the unchanged nets to route again in an ECO round
@@ -365,13 +395,14 @@ Open (`signoff/pending` holds the layout check's two misses of the clock plan an
 The test command is `make ci` (`.ci/run` installs what it needs and calls
 it). It runs the model's tests, the histogram unit bench, the withdrawal
 check on a bad and a real netlist, `signoff run --only
-lock,design,bench,coverage,mutants`, the testbench run `delay_parity`, the four-state reset simulation, the flow through detailed placement,
+lock,design,bench,coverage,mutants,faults`, the testbench runs `delay_parity`
+and `reg_bits`, the four-state reset simulation, the flow through detailed placement,
 `signoff run --early` on the placed database, the placed-design check, the
 scan shift simulation and the layout metrics.
 
 | target | what it does |
 |---|---|
-| `make bench` | builds the testbench with Verilator and runs the twelve sign-off runs and `delay_parity` |
+| `make bench` | builds the testbench with Verilator and runs the twelve sign-off runs, `delay_parity` and `reg_bits` |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make histogram-bench` | the histogram engine's unit bench |
 | `make place` | memory release, synthesis, floorplan, grid, scan and placement |
@@ -384,7 +415,7 @@ scan shift simulation and the layout metrics.
 | `make tree-report`, `make diode-report` | the clock tree's figures (leaf span and slew, insertion delay by clock and mode, SRAM input slews, a corner a session) and the antenna diodes by net class |
 | `make sram-report` | slew and setup and hold slack at the SRAM inputs at ss, tt and ff in both modes on the final layout, and the clocks that reach the SRAM clock pins, with its bad input |
 | `make signoff` | every stage to GDS, both ECO rounds, the views, the project's own checks (`make sram-report` among them) and the whole `signoff` run (`RECORD=1` renews `runs/signoff.csv`) |
-| `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
+| `make function` | `signoff run --only lock,design,bench,coverage,mutants,faults` |
 | `make scan-sim`, `make reset-xcheck`, `make check-metrics` | the project's own checks, each with its bad input |
 
 Tools needed: `signoff` (the sign-off command, 1.6d), OpenROAD-flow-scripts
