@@ -303,7 +303,8 @@ clean-flow:
 .PHONY: bench cases model-test histogram-bench function ci
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")
-BENCH_RUNS := workload hits_hold reset_ch reset_p delay_max delay_min rules blank odd flush regs scores delay_parity reg_bits
+BENCH_RUNS := workload hits_hold reset_ch reset_p delay_max delay_min rules blank odd flush regs scores delay_parity \
+	reg_bits restart
 
 bench:
 	mkdir -p $(ROOT)/build/bench

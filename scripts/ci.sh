@@ -43,7 +43,7 @@ step withdrawn_bad_input expect_failure python3 scripts/check_withdrawn.py tests
 # proof takes one of two paths from run to run, and only one ends within the command's fixed 18 s
 # of CPU time, so signoff/pending holds the check as a tool row (runs/mutants.rst).
 step function signoff_only build/signoff/ci-function --only lock,design,bench,coverage,mutants,faults -j 4
-step extra_bench_runs make bench BENCH_RUNS="delay_parity reg_bits"
+step extra_bench_runs make bench BENCH_RUNS="delay_parity reg_bits restart"
 step flow_place make place
 step withdrawn_netlist python3 scripts/check_withdrawn.py build/flow/results/sky130hd/wqm/base/1_2_yosys.v
 step early signoff_only build/signoff/ci-early --early build/flow/results/sky130hd/wqm/base/3_place.odb

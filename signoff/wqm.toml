@@ -25,6 +25,11 @@ top = "wqm_tb"
 files = ["tb/wqm_tb.sv"]
 plusargs = ["+test=reg_bits"]
 
+[[extra_bench]]
+top = "wqm_tb"
+files = ["tb/wqm_tb.sv"]
+plusargs = ["+test=restart"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wqm_func.sdc"]
@@ -117,6 +122,12 @@ name = "path4_no_reset"
 patch = "tests/faults/path4_no_reset.patch"
 command = "python3 scripts/reset_xcheck.py --work build/checks/fault_reset_xcheck"
 says = "FAIL apb_prdata:"
+
+[[fault]]
+name = "path4_no_reset_restart"
+patch = "tests/faults/path4_no_reset.patch"
+command = "make bench BENCH_RUNS=restart"
+says = "FAIL restart"
 
 # hand-off views committed from make views
 [[rebuilt]]

@@ -11,7 +11,7 @@ sys.path.insert(0, str(ROOT))
 from model import channel  # noqa: E402
 from model.wqm_model import (ADDR, ALL_ONES, BIN_TH_BASE, COEF_BASE, CTRL_ENABLE, CTRL_PHASE,  # noqa: E402
                              CTRL_POLICY, CTRL_HOLD, ID_VALUE, LEAD_TABLE, TRAIL_TABLE, WEIGHT_BASE,
-                             CONFIG_MASK, Model, Stimulus, config_reset, decode_access)
+                             CONFIG_MASK, ACQ_SKIP, Model, Stimulus, config_reset, decode_access)
 
 START = 2400
 FIRST_ACCESS = 24
@@ -1179,6 +1179,50 @@ def case_reg_bits():
     return plan
 
 
+def case_restart():
+    """A channel reset in mid-session, then the detector restarted inside an acquisition window.
+
+    The path metrics must all restart at 0, and a metric that the reset left behind shows only in
+    the first pairs that the restarted detector puts out, so the acquisition window of the first
+    session after the reset opens in the cycle before the first of them leaves. The sync comes 23
+    cycles before the CTRL write that enables the block takes effect, which also keeps the window
+    clear of the cycles before that pair. The equalizer has its first tap at 64 and the others at
+    0, so that the first sample that the detector takes is already the read-back level and not
+    the near-zero start of the designed filter, which every start state would fit. The reset
+    falls 900 cycles into the second sector, where state 4's metric stands well ahead of the
+    others, so a detector that kept it would start from state 4.
+    """
+    plan = Plan("restart", 9000, delay=64, offset=10, phase=0, seed=25)
+    first = plan.session(200, sector_lengths(plan.rng, 2), [0xF100, 0xF101])
+    assert_at = first[1]["start"] + 900
+    release = assert_at + 100
+    plan.reset_pulse(assert_at, release)
+    plan.wait_reset(assert_at + 40)
+    for addr, data in plan.standard_config():
+        if addr in (ADDR["CTRL"], ADDR["DELAY"]):
+            continue
+        if COEF_BASE <= addr < COEF_BASE + 4 * 9:
+            data = 64 if addr == COEF_BASE else 0
+        plan.write(release + 40, addr, data, what="reprogram")
+    _, done_late = windows(plan)
+    enable = done_late + PHASE_IDLE + PERFORM_AFTER + 20
+    if not plan.pclk_edge(enable - PERFORM_AFTER):
+        enable += 1
+    plan.performed_at(enable, OP_WRITE, ADDR["CTRL"], plan.ctrl, what="enable")
+    sync = enable - 23
+    # the write is seen from the cycle after it is performed, whose sample leaves the detector
+    # 25 cycles later (the specification's detector timing); DELAY is 64 after the reset
+    first_pair = enable + 1 + 25
+    window = sync + (64 + ACQ_SKIP) // 2
+    if window != first_pair - 1:
+        raise AssertionError(f"restart: the window opens in cycle {window}, the first pair leaves in {first_pair}")
+    plan.session(sync, [2100], [0xF200])
+    plan.notes.append(f"reset {assert_at} to {release}, CTRL performed in {enable}, sync {sync}, window from {window}")
+    run_model(plan)
+    plan.read_regs(sync + 700, ["STATUS", "ACQ_MIN", "MISMATCHES"])
+    return plan
+
+
 def weight_shift_verdicts(plan, cmd, shift):
     """Paused sectors with the write of cmd seen shift cycles later than planned."""
     order, _ = windows(plan)
@@ -1258,7 +1302,8 @@ def case_scores():
 
 
 CASES = [case_workload, case_hits_hold, case_reset_ch, case_reset_p, case_delay_max, case_delay_min,
-         case_rules, case_blank, case_odd, case_flush, case_regs, case_scores, case_delay_parity, case_reg_bits]
+         case_rules, case_blank, case_odd, case_flush, case_regs, case_scores, case_delay_parity, case_reg_bits,
+         case_restart]
 
 
 def main():
