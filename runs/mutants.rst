@@ -281,3 +281,48 @@ reaches no line or branch that the other runs leave. The mutant check read
 25 of 30 and 18 of 20 and stayed open on its ``tool:`` row, since this run did
 not set mutant 2 aside; its survivors were 2, 20, 21, 26 and 27, and 98 in
 control logic.
+
+function-1.1j: run restart
+--------------------------
+
+The state 4 fault shows at the ports only in the first pairs that a
+restarted detector puts out: the states that do not follow state 4 keep their
+own zero metrics, so a stale metric that counts against state 4 costs at most
+one branch's difference, and one that counts for it makes every survivor
+start from state 4, after which all metrics move by one offset. With the
+designed equalizer the first samples after a restart are near the middle
+level, which a start from state 4 fits as well as any, so in 71 scratch
+cases with the reset moved over 600 cycles (the stale metric anywhere from 38
+to 1011) the detected pairs of the fault and of the RTL were equal. With the
+equalizer's first tap at 64 and the others at 0 the first sample is the
+read-back level, and with the stale metric counting for state 4 (684, 769 and
+772 of 1,024) one pair changed, 25 cycles after the enabling write was seen.
+
+Run ``restart`` (``case_restart``) therefore resets the channel 900 cycles
+into a session's second sector, where the stale metric would be 772,
+reprograms the block with that equalizer, and times its enabling ``CTRL``
+write so that the next session's acquisition window opens in the cycle
+before that pair leaves; the generator asserts that alignment and failed when
+the sync was moved one cycle. The RTL passes, and the RTL with the fault
+fails::
+
+   ERROR cycle 5513: read 0018: 00000001, expected 00000000 (mask ffffffff)
+
+The same scratch cases found a difference between the reference model and the
+RTL. After a reset the model steps its detector on the seven zeros of its
+front-end pipeline before the first sample arrives, so in the seven cycles
+before the first pair leaves it can put out pairs where the RTL holds
+``det_bits`` at 0, as the specification's detector section says. With the sync
+24 and 30 cycles before the enabling write, so that the window opens in those
+cycles, the model expected ``ACQ_MIN`` 2 and 8 and the RTL gave 1 and 6, and
+both cases passed against a scratch copy of the model that skips those seven
+steps. The model is not changed here; the difference is listed in the README,
+and run ``restart`` opens its window after those cycles.
+
+Run function-1.1j is ``signoff run signoff/wqm.toml --only
+lock,design,bench,coverage,mutants,faults -j 4`` at commit 75c4cb8. ``faults``
+passed 3 of 3 in 24 s (the state 4 fault now has two items, the bench run
+``restart`` and the four-state reset simulation). Coverage is again 99.616% of
+lines and 98.922% of branches. The mutant check read 25 of 30 and 18 of 20,
+open on its ``tool:`` row since mutant 2 was not set aside, with survivors 2,
+20, 21, 26 and 27, and 98 and 106 in control logic.

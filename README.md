@@ -275,21 +275,31 @@ Closed:
   (`doc/design_review.rst`).
 - The full RTL, the Python reference model, and the self-checking testbench
   with twelve runs, all passing on the RTL and on both netlists (`signoff`
-  bench and gatesim), and two more runs, `delay_parity` and `reg_bits`, that
-  `make bench`, CI and sign-off's coverage and mutant checks run on the RTL.
+  bench and gatesim), and three more runs, `delay_parity`, `reg_bits` and
+  `restart`, that `make bench`, CI and sign-off's coverage and mutant checks
+  run on the RTL.
 - The run `reg_bits` writes every bit of every configuration register both
   ways and reads them all back after each round of writes, so a read-back
   that drops a bit, or a write that lands in another register, fails it. It
   fails with `GAIN` read back without bit 7 (two errors), which the earlier
   runs missed, since none wrote that bit and read it back
   (`runs/mutants.rst`, function-1.1i).
+- The run `restart` resets the channel in mid-session and enables the block
+  again with a `CTRL` write timed to the cycle, so that the next session's
+  acquisition window opens in the cycle before the restarted detector's first
+  pair leaves. With the detector's state 4 path metric left out of the reset,
+  the detector starts from state 4, that pair changes and `ACQ_MIN` reads 1
+  where 0 is expected; the earlier runs, `reset_ch` with its reset in
+  mid-session among them, passed with that fault, since none read a
+  detector's first pairs after a reset.
 - Two planted faults that sign-off's `faults` check applies to a copy of the
   project (`[[fault]]` in `signoff/wqm.toml`, patches in `tests/faults/`), each
   of which must fail its test there while the test passes on the clean copy:
   `GAIN` read back without bit 7 (`make bench BENCH_RUNS=reg_bits`), and the
-  detector's state 4 path metric left out of the reset (the four-state reset
+  detector's state 4 path metric left out of the reset, which two tests must
+  each find (`make bench BENCH_RUNS=restart`, and the four-state reset
   simulation, which then reads `ACQ_MIN` and `MISMATCHES` as unknown). Run
-  function-1.1i passed both (`runs/mutants.rst`).
+  function-1.1j passed all three items (`runs/mutants.rst`).
 - A `DELAY` write that changes the value between odd and even in the cycle
   before a boundary is due: the boundary presented in pair cycle *w* took its
   position in the pair from the new value, so it landed one bit off, or at kept
@@ -308,7 +318,7 @@ Closed:
   from sign-off's extraction, netlists, SPEF, SDC. The abstract and the
   models are committed in `views/`, name commit b6fe269, and equal the ones
   that run full-1.1h built there (`signoff` rebuilt). Commits c41c1ff to
-  604433a changed `Makefile` and `scripts/` for tests only, no design or flow
+  75c4cb8 changed `Makefile` and `scripts/` for tests only, no design or flow
   step, but the views' first line names the last commit that changed any of
   `rtl`, `constraints`, `flow`, `scripts`, `design.json` or `Makefile`, so views
   rebuilt at main would differ from the committed ones in that line until the
@@ -350,17 +360,23 @@ Open (`signoff/pending` holds the layout check's two misses of the clock plan an
   stuck true it fails with 2,090 errors, which `tests/run_histogram_tb.sh`
   requires in every run.
 - A blank acquisition window locks without evidence (review row 25).
-- With the detector's state 4 path metric left out of the reset, all
-  fourteen bench runs still pass (run here on a copy of the RTL with that
-  fault), `reset_ch` and its reset in mid-run among them: the metric that
-  the reset leaves behind changes no output that those runs read. Only the
-  four-state reset simulation finds it, from the unknown value at power-up.
+- The reference model lets its detector step on the seven zeros of its
+  front-end pipeline after a reset, before the first sample arrives, where
+  the RTL, as the specification's detector section says, starts with the
+  first sample and holds `det_bits` at 0 until that step's pair leaves. In the
+  seven cycles before that pair the model can put out non-zero pairs (three
+  `11` pairs in a scratch case). No committed case reads those cycles, but an
+  acquisition window that opens there reads another `ACQ_MIN` in the model
+  than in the RTL: scratch cases with the sync 24 and 30 cycles before the
+  enabling write expected 2 and 8 where the RTL gave 1 and 6, and both agreed
+  with a scratch copy of the model that skips those seven steps. The model is
+  not changed here, and `restart` opens its window after those cycles.
 - Coverage leaves four branches unreached (99.62% of lines, 98.92% of
   branches). One is reachable and has no case: a `DELAY` write or a drop of
   `CTRL.ENABLE` while the aligner searches for its minimum. The others need a
   saturated mismatch counter or score, or scan mode.
-- The runs `delay_parity` and `reg_bits` are not among the design's bench
-  runs, since the twelve locked runs are the most that the bench takes. They
+- The runs `delay_parity`, `reg_bits` and `restart` are not among the
+  design's bench runs, since the twelve locked runs are the most that the bench takes. They
   run as extra benches of sign-off (`[[extra_bench]]`), so coverage and the
   mutant check take them, but they have no gate simulation and do not count
   at a release. The model
@@ -395,14 +411,14 @@ Open (`signoff/pending` holds the layout check's two misses of the clock plan an
 The test command is `make ci` (`.ci/run` installs what it needs and calls
 it). It runs the model's tests, the histogram unit bench, the withdrawal
 check on a bad and a real netlist, `signoff run --only
-lock,design,bench,coverage,mutants,faults`, the testbench runs `delay_parity`
-and `reg_bits`, the four-state reset simulation, the flow through detailed placement,
+lock,design,bench,coverage,mutants,faults`, the testbench runs `delay_parity`,
+`reg_bits` and `restart`, the four-state reset simulation, the flow through detailed placement,
 `signoff run --early` on the placed database, the placed-design check, the
 scan shift simulation and the layout metrics.
 
 | target | what it does |
 |---|---|
-| `make bench` | builds the testbench with Verilator and runs the twelve sign-off runs, `delay_parity` and `reg_bits` |
+| `make bench` | builds the testbench with Verilator and runs the twelve sign-off runs, `delay_parity`, `reg_bits` and `restart` |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make histogram-bench` | the histogram engine's unit bench |
 | `make place` | memory release, synthesis, floorplan, grid, scan and placement |
