@@ -291,12 +291,13 @@ own zero metrics, so a stale metric that counts against state 4 costs at most
 one branch's difference, and one that counts for it makes every survivor
 start from state 4, after which all metrics move by one offset. With the
 designed equalizer the first samples after a restart are near the middle
-level, which a start from state 4 fits as well as any, so in 71 scratch
+level, which a start from state 4 fits as well as any, so in 52 scratch
 cases with the reset moved over 600 cycles (the stale metric anywhere from 38
 to 1011) the detected pairs of the fault and of the RTL were equal. With the
 equalizer's first tap at 64 and the others at 0 the first sample is the
-read-back level, and with the stale metric counting for state 4 (684, 769 and
-772 of 1,024) one pair changed, 25 cycles after the enabling write was seen.
+read-back level: with the stale metric at 684, 769, 772 or 871 of 1,024, which
+count for state 4, one pair changed, 25 cycles after the enabling write was
+seen, and at 954 and 964, and at 157, which counts against it, none did.
 
 Run ``restart`` (``case_restart``) therefore resets the channel 900 cycles
 into a session's second sector, where the stale metric would be 772,
